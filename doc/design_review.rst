@@ -1,0 +1,149 @@
+=============
+Design review
+=============
+
+The plan and the requirements were reviewed before design work by reviewers who had no
+part in the plan, and a second set of cases came from a later reading of both. Each row
+gives the failing case, its severity, the fix or the reason for none, and the bench run
+(``+test=NAME`` of the top bench), model or flow run that covers it. Where that run does
+not pass yet, the row says so and the miss is listed in ``tb/pending`` or
+``signoff/pending``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A separate header flit per 16 data flits makes a 64-pair chunk 17 link cycles. With
+       disjoint keys or a first-hop segment the lane is held to 64/17 = 3.76 pairs per
+       cycle, 0.941 of 4, below the 0.97 goal.
+     - high
+     - The header rides on the sideband of a chunk's first flit; a chunk is at most 16 flits.
+     - ``workload`` (disjoint keys and first-hop segments, grant held high) prints
+       ``lane_pairs_per_cycle``; the goal is checked by the sign-off's goals.
+   * - R2
+     - An output header carrying the pair count and last flag needs the whole chunk merged
+       first, so a whole-chunk buffer (about 8,000 cells).
+     - medium
+     - Pair count and end of stream ride on the last flit (``pairs``, ``eop``, ``eos``); the
+       packer needs one flit of lookahead.
+     - ``streams``: tails with 10 and 40 matches, sideband checked, no gap in ``egr_valid``
+       inside a chunk.
+   * - R3
+     - Credits outlive their segment: when a segment number is reused the neighbor holds
+       stale credits, chunks are dropped and the merge waits forever.
+     - high
+     - Credit messages are absolute (segment, generation, highest sequence); the
+       generation toggles on reuse; no grants after the last flit; unused slots return.
+     - Credit-link model (two numbers, two credits, three-chunk streams, reuse, with and
+       without the generation bit); ``streams`` wraps segment numbers past 16.
+   * - R4
+     - An empty stream can't be encoded, so an empty local contribution never opens its
+       segment and an empty neighbor stream never closes it.
+     - high
+     - One stream per segment per hop; an empty stream is one flit with ``sop``, ``eop``,
+       ``eos`` and ``pairs`` = 0 and takes no slot; both inputs empty give an empty output.
+     - ``streams``: empty local stream on one segment, empty neighbor stream on another.
+   * - R5
+     - A dropped chunk leaves the merge waiting for a sequence that never comes; a core
+       reset alone leaves the neighbor holding old credits.
+     - high
+     - Segment error state; link-error state cleared by a flush; credit reset after
+       ``rst_n``; segments open at the reset are lost.
+     - ``errors`` (corrupt chunk 3 of 6, then two good segments); ``resets`` (``rst_n`` in
+       mid-chunk with credits held); both as actions in the credit-link model.
+   * - R6
+     - A lane stopped while its egress credits are out loses the returned credits; a
+       first flit to a sleeping lane reaches its pins before its clock restarts.
+     - high
+     - Stop only when quiet; returning credits wake the lane; the top sends into a lane
+       only while its running bit is set.
+     - ``power``: grant held low for twice the idle time, then a second segment; single
+       flits to sleeping lanes 0 and 3.
+   * - R7
+     - The top's registers come to 20,000 to 29,000 flops, well over the 20,000-cell
+       estimate, and a four-deep egress FIFO on a ten-cycle loop runs far lanes at 0.4.
+     - high
+     - One register per lane port; credit-counted ``loc_in_ready``; egress FIFOs as deep as
+       their loop; stages load only on valid; the first synthesis corrects the estimate.
+     - Cell count of the top's first synthesis in the run table; ``workload`` measures lane
+       0's egress rate with the grant held high.
+   * - R8
+     - The IR limit applied at the workload's own power misses the required load, every
+       bank accessed each cycle (96 mW of SRAM against about 35 mW).
+     - medium
+     - Full load counts every SRAM at 2.0 mW; sign-off adds 2.0 mW per SRAM; the project's
+       IR map builds the exact 1.25 times load; 2.0% top and 0.4% lane.
+     - IR runs of the lane and the top before detailed routing; the IR map script.
+   * - R9
+     - A write buffer that drains in order locks into step with the merge's reads and
+       stalls the link on about 43% of cycles.
+     - medium
+     - Drain every entry whose bank is free this cycle.
+     - Reorder unit test with a read every other cycle while a chunk arrives at full rate.
+   * - R10
+     - ``rst_n`` falling mid-cycle leaves ``nbr_in_ready`` high until the next edge, so a
+       flit transfers into logic that is resetting.
+     - medium
+     - Handshake outputs are forced low by the raw reset as well as cleared.
+     - ``resets``: each reset asserted mid-cycle with valid high; no transfer in that cycle.
+   * - R11
+     - Polling lane status over the register port wakes every lane about every 280
+       cycles, so no lane clock stops while idle.
+     - medium
+     - Lane status and counters are mirrored in the top; reads never wake a lane.
+     - ``idle``: every status register polled, lane clocks stopped, idle power ratio.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A one-flit segment followed by silence: the segment closes while its result is
+       still in the adder and packer, every quiet condition holds, the clock stops and the
+       result never leaves.
+     - high
+     - The lane's ``pwr_busy`` covers ingress, tracker, prefetch, merge, adder, packer,
+       pending credit messages, status pushes and write acknowledges; the top stops a
+       lane only while it is low.
+     - ``power``: single short segments followed by silence.
+   * - S2
+     - An errored segment whose credits stop blocks the upstream lane, which still holds
+       chunks of that segment and works in order, so it never reaches the next segment.
+     - high
+     - An errored segment keeps being granted one chunk further per discarded chunk, its
+       chunks are discarded on arrival without a slot, and its entry stays until its
+       neighbor ``eos`` arrives.
+     - Credit-link model, both rules; ``errors``: a long segment damaged early keeps
+       sending to its end.
+   * - S3
+     - Nothing makes the egress obey the next hop's credits: a switch that grants whenever
+       its output is free sends an uncredited chunk.
+     - high
+     - The interface specification makes the switch grant a ``sop`` flit only when the
+       next hop's credits cover it; the engine's egress offers its header on
+       ``egr_side`` before the grant, so the switch can check it.
+     - The bench's egress model enforces next-hop credits in every run.
+   * - S4
+     - Port budgets leave out the clock insertion delay, which the clock plan makes large.
+     - medium
+     - Budgets count from the mean clock arrival at the block's registers; the block's
+       timing views carry the insertion delay, which the chip's clock tree absorbs; port
+       registers sit within 30 ps of the mean at every corner.
+     - Sign-off timing (``sdc``, ``clocks`` and ``slack`` at both corners) of the routed top.

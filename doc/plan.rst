@@ -1,0 +1,315 @@
+=============================
+Larvikite-SRE design plan
+=============================
+
+Larvikite-SRE is the sparse ring-reduction engine of a scale-up switch. The switch
+carries eight engines, one for each group of eight ports, and each engine has eight
+lanes. A lane reduces one ring segment at a time: it takes the neighbor's partial sum
+and the local contribution, both as streams of (32-bit key, FP32 value) pairs sorted by
+key, merges them, adds the values of equal keys and forwards the sorted result to the
+next hop. Most engines sit idle between collectives, so idle and partial-load power
+matter as much as the full-load rate.
+
+The block is built in ASAP7 at 1.125 GHz as two levels: the lane partition
+``sre_lane``, hardened once and placed eight times, and the top ``larvikite_sre``, which
+holds the egress crossbar, the register port, the lane power controller and the
+pipeline stages that carry flits across the die. Ports, link rules and registers are in
+the Larvikite-SRE interface specification. This document gives the structure, the
+floorplan and clocking, and derives the main sizes and margins.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level, module and sign-off name
+     - ``larvikite_sre``
+   * - partition level
+     - ``sre_lane``, instances ``u_lane0`` to ``u_lane7``
+   * - core clock
+     - ``clk``, 0.889 ns (1.125 GHz)
+   * - register port clock
+     - ``reg_clk``, 4.0 ns, asynchronous to ``clk``
+   * - resets
+     - ``rst_n`` (core) and ``reg_rst_n`` (register port), active low
+   * - modes
+     - ``func`` and ``shift`` (scan shift, every clock at 10.0 ns)
+   * - sizing parameter
+     - ``MERGE_WIDTH``, pairs merged per cycle, 2 to 4, set to 4
+   * - SRAM
+     - ``fakeram7_64x256`` behind ``sre_sram_64x256``, six per lane
+   * - wrappers
+     - ``sre_clock_gate`` (ICG), ``sre_sync`` (two-flop synchronizer), ``sre_reset_sync``
+
+Lane
+====
+
+A lane merges one segment at a time, in the order in which segments appear on its local
+link. The neighbor's chunks may arrive out of order, so they are parked in a reorder
+window of 16 chunk slots until the merge needs them. Local chunks arrive in order and
+wait in a staging memory of eight chunk places. The merge reads both memories through
+short prefetch queues and retires ``MERGE_WIDTH`` input pairs per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - what it does
+   * - neighbor ingress
+     - ``sre_ingress``
+     - header check, slot lookup through the window tracker, write of the chunk's flits into the reorder window
+   * - local ingress
+     - ``sre_ingress``
+     - header check and sequence check of the local link's current segment, write into staging
+   * - window tracker
+     - ``sre_window``
+     - per open segment: generation, expected sequence, slot occupancy, credit limit granted, error state; free slot list; segment order; credit grants; the neighbor read sequencer
+   * - reorder window
+     - ``sre_reorder``
+     - four banks, 16 chunk slots; flit ``j`` of a slot lives in bank ``j mod 4``, so a chunk's writes and reads rotate over the banks; reads first, a two-flit write buffer drains every entry whose bank is free
+   * - staging
+     - ``sre_staging``
+     - two banks, eight chunk places, flits alternate between banks, chunk headers kept in flops for the tracker's look-ahead
+   * - merge
+     - ``sre_merge``
+     - prefetch queue per stream; head select (one key comparison picks the stream that advances); pipelined merge network that emits ``MERGE_WIDTH`` sorted pairs per cycle
+   * - add and compact
+     - ``sre_merge_add``, ``sre_fp32_add``
+     - adds equal adjacent keys in FP32, round to nearest even, subnormals kept; squeezes out the freed places and repacks four pairs to a flit
+   * - output packer
+     - ``sre_out_pack``
+     - cuts the result into 64-pair chunks with their own header; egress credit count
+   * - credit return
+     - ``sre_credit``
+     - credit message register; a freed slot's grant goes out ahead of any other
+   * - BIST
+     - ``sre_bist``
+     - March C- on all six SRAMs in parallel, started and read over the register bus
+   * - lane registers
+     - ``sre_lane_csr``
+     - configuration, counters and status, pushed to the top's mirror
+
+The head select is the lane's only one-cycle loop. It compares the last keys of the two
+head flits and advances one stream, and the next head must be ready in the following
+cycle, so its inputs come straight from the prefetch registers. Everything after it is
+feed-forward and pipelined.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - what it does
+   * - neighbor ingress stages
+     - ``sre_nbr_stage``
+     - input register at the west edge for each lane, then one repeater stage for lanes 2, 3, 6 and 7, which lie more than about 450 um from the west edge; credit messages come back the same way
+   * - local ingress stages
+     - ``sre_loc_stage``
+     - input register in the band next to the south pins' entry; a count of the lane's staging credits makes ``loc_in_ready`` a register
+   * - egress crossbar
+     - ``sre_egress``
+     - per lane an output FIFO fed over repeater stages (lanes 0, 1, 4 and 5, far from the east edge) with credit flow control, as deep as that lane's credit loop; per switch port a chunk-atomic round-robin arbiter and an output register
+   * - register port
+     - ``sre_regport``
+     - four-phase request/acknowledge front end in ``reg_clk``, handshake into ``clk`` through ``sre_sync``, held address and data qualified by it
+   * - register block
+     - ``sre_csr``
+     - top registers, copies of each lane's configuration, the mirror of every lane's status and counters, and the register bus to each lane
+   * - lane power controller
+     - ``sre_power_ctrl``
+     - one ``sre_clock_gate`` at the root of each lane's clock and a registered lane-running bit per lane
+
+No path leads from ``egr_grant`` to ``egr_data``. The grant drives only the load enables of
+the eight port registers (2,048 data bits and their sideband) and the FIFO pops, because
+it arrives 320 ps into the cycle.
+
+Every lane port has one register, on one side of the boundary, and no logic between that
+flop and the pin. The top's last stage is that register for its outputs into a lane.
+Flow control across the top's stages is by credits, so no ready signal crosses more than
+one stage. Every top stage loads only on valid, so its flops sit behind clock gates.
+
+Throughput
+==========
+
+A flit carries four pairs and a chunk at most 16 flits, with the header on the first
+flit's sideband. A full chunk therefore costs 16 link cycles, and a lane fed on both links
+merges two 64-pair chunks in 32 cycles at ``MERGE_WIDTH`` = 4. When one stream is empty or
+its keys all lie below the other's, the merge takes one link's flits at one per cycle, so
+each link, each memory and each prefetch queue must sustain one flit per cycle on its own.
+On average each memory then sees half a write and half a read per cycle. The goal is at
+least 0.97 of ``MERGE_WIDTH`` sustained by the slowest lane in the bench's full-load run.
+
+Clocks
+======
+
+``clk`` enters at the north edge and runs as a balanced trunk down to the middle of the
+band and along it. It feeds the eight lane clock gates and the top's leaf clusters. The
+lane clock gates add insertion delay to the lane branches, so the top's own registers,
+port registers included, are balanced to the lanes' registers and not to the root.
+
+Port budgets count from the mean clock arrival at the block's registers, as the
+block's timing views give it. The chip's clock tree sees the engine's insertion delay in
+those views and launches and captures the engine's port data against the same mean
+arrival, so the insertion delay is absorbed at the chip level rather than taken out of
+the port budgets. The sign-off holds every port register within 30 ps of that mean at
+every corner.
+
+``reg_clk`` clocks only the register port front end. The crossing into ``clk`` is a
+four-phase handshake: the request and the acknowledge each pass a two-flop synchronizer,
+and the address and data are held stable while the synchronized request is high.
+
+Resets
+======
+
+Inside each domain, reset is asserted asynchronously at the synchronizer and leaves it
+synchronously after two edges; all other flops use a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. The synchronized core reset reaches each lane through
+one register. The handshake outputs (``nbr_in_ready``, ``loc_in_ready``,
+``nbr_credit_valid``, ``egr_valid`` and ``reg_ack``) are also forced low by the raw reset of
+their domain, because a synchronous clear would let one transfer through at the edge after
+the reset is asserted. ``rst_n`` forces every lane clock on while it is low. The outcome of
+each reset alone, and their minimum lengths, are in the interface specification.
+
+Modes and test
+==============
+
+In ``func`` the engine runs its function with ``scan_en`` and ``test_mode`` at 0. In
+``shift`` both are 1, every clock gate is transparent and all clocks run at 10 ns. Every
+flop is a scan flop of the ``SDFH`` family, swapped in after the floorplan and stitched by
+location after the first global placement. Each lane has four chains; at the top, lane
+chains are joined in pairs to top chains 0 to 15, chains 16 to 22 hold the top's ``clk``
+flops and chain 23 its ``reg_clk`` flops. ``clk`` and ``reg_clk`` flops never share a chain
+and no chain ends on a synchronizer's first stage. Each SRAM is tested by the lane's
+March C- BIST, started from the register port.
+
+Memories
+========
+
+Each lane has six ``fakeram7_64x256`` (33.25 x 46.8 um, single port, all pins on the left
+edge on M4): four reorder banks and two staging banks, 9,337 um2 in all. Every access is
+one whole flit, and ``ce_in`` is high only on a cycle with a read or a write. The SRAM's
+Liberty view is a single typical one, so it takes a 10% derate and every figure that
+rests on it is an estimate.
+
+Floorplan
+=========
+
+Lane
+----
+
+At 24,000 cells, a quarter of them scan flops of 0.36 um2 and the rest about 0.1 um2,
+the lane's cells take about 4,000 um2. With 9,337 um2 of SRAM at 53% utilization the
+core is about 25,100 um2, which as a 2:1 rectangle is about 224 x 112 um. The trial
+synthesis sets the exact size (see Sizes below).
+
+All lane signal pins lie on one long edge, the band edge, in data-flow order from west
+to east: neighbor ingress and credits, local ingress, register and scan, result flits.
+The SRAMs stand in three stacks of two against the far edge, one at each short edge and
+one in the middle, pins facing the logic strips between the stacks, so the read buses to
+the merge stay in the lane's middle.
+
+Top
+---
+
+The top is a 2:1 rectangle. Lanes 0 to 3 form the south row (orientation R0) and lanes 4
+to 7 the north row (MX), so every lane's pin edge faces the horizontal band between the
+rows. Channels between lanes in a row are at most 10 um. With lanes of 224 x 112 um the
+rows are about 926 um long, the die about 936 x 468 um and the band about 230 um high.
+
+The band carries the top's logic and its horizontal buses: about 2,300 neighbor ingress
+wires from the west and 2,300 result wires to the east, against about 14,000 horizontal
+tracks on M2, M4 and M6 over 230 um. Local ingress, register and test signals reach the
+band vertically on M7 over the lanes. The neighbor stages sit at the west end of the
+band, the crossbar and port registers at the east end, the register port and power
+controller in the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins (about)
+     - budget in / out
+   * - west
+     - ``nbr_in_*``, ``nbr_in_ready``, ``nbr_credit_*``
+     - 2,416
+     - 400 ps / 400 ps
+   * - south
+     - ``loc_in_*``, ``loc_in_ready``
+     - 2,264
+     - 355 ps / 355 ps
+   * - east
+     - ``egr_*``, ``egr_grant``
+     - 2,288
+     - grant 320 ps / flit 260 ps
+   * - north
+     - ``clk``, resets, ``reg_*``, ``scan_*``, ``test_mode``
+     - 133
+     - register port 2.0 ns, others 40% of the period
+
+Power
+=====
+
+Lane signals route on M1 to M6, and the lane grid ends on M6 straps, which are its supply
+pins. The top routes signals up to M7 and carries the grid on M7 straps down to the lane
+pins, with M8 and M9 as the main mesh. Bumps cover the whole die: each rail's bumps on a
+50 um pitch, the other rail's offset by 25 um in both directions, with the feed points on
+the M9 straps under each bump.
+
+The static drop limit is 3% per rail at 1.25 times full-load power, where full load is
+the full-load workload's cell power with every SRAM at 2.0 mW. Drop scales with current,
+so at full load itself the levels share 3% / 1.25 = 2.4%: 2.0% for the top and 0.4% for
+the lane, whose own drop is small because its grid is short and fed from above at every
+strap. The sign-off adds 2.0 mW to each SRAM on top of its Liberty power, which errs high.
+The project's IR map builds the exact load, cells at 1.25 times plus 2.5 mW per SRAM,
+and reports both rails.
+
+Idle power comes from stopped lane clocks and from top stages that load only on valid. A
+lane may be stopped only when it is quiet: no open segment, nothing in its pipelines, no
+credit message or status push pending, all its egress credits home, every top stage
+toward it and from it empty and no register write in flight. A pending flit, a returning
+credit, a register write, BIST and reset wake it. Reads of lane status come from the
+top's mirror and never wake a lane. Inside a lane every register bank loads under an
+enable, so synthesis infers clock gates for at least 92% of the flops. Cells are LVT and
+RVT first, SLVT only where timing needs it, at most 35% of cells.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - setup uncertainty
+     - 27 ps on ``clk``
+     - 3% of 889 ps; hold 8 ps; OCV derate 5%
+   * - register to register
+     - about 740 ps of logic
+     - 889 ps less clock-to-output (about 60 ps), setup (about 20 ps), uncertainty and derate
+   * - neighbor input
+     - 462 ps
+     - 889 - 400 - 27, pin to the first flop, so that flop sits at the west edge
+   * - local input
+     - 507 ps
+     - 889 - 355 - 27, pin to the band's input register
+   * - egress grant
+     - about 520 ps
+     - 889 - 320 - 27, less derate, for the fan-out to over 2,000 enables
+   * - egress flit out
+     - 602 ps
+     - 889 - 260 - 27, port register to the east pins
+   * - credit loop
+     - at most 6 cycles
+     - slot's last read to the ``nbr_credit`` pins: two cycles in the lane, one repeater stage for the far lanes, the west-edge output register
+   * - lane ports
+     - 300 ps outside the lane
+     - each lane port's other register sits in the band next to the lane's pin, so 300 ps covers its clock-to-output and the band wire and leaves 562 ps inside the lane
