@@ -248,9 +248,11 @@ Neighbor and local ingress
 Both are valid/ready links of flits. ``nbr_in_ready`` and ``loc_in_ready`` come from
 registers, so a sender sees ready one cycle after the engine decides it. The local link
 carries the lane's own contribution, one stream per segment, segments in the order the
-lane will merge them. The neighbor link carries the previous hop's result streams. Its
-chunks may arrive in any order within what the lane has granted, but the flits of one
-chunk are contiguous.
+lane will merge them. The neighbor link carries the previous hop's result streams,
+segment after segment in the previous hop's order, which need not be the order in which
+this lane merges them: the reorder window holds the chunks of later segments until the
+merge reaches them, and the credits bound how far each segment may run ahead. The chunks
+of one segment arrive in sequence order, and the flits of one chunk are contiguous.
 
 Credit messages
 ---------------
@@ -263,7 +265,11 @@ sequence ``q`` only while its limit for ``s`` is at least ``q``.
 
 A credit reset tells the neighbor to drop every credit of this lane and to abandon any
 chunk that it has started toward it. Each lane sends one after ``rst_n`` ends and after a
-flush, before any grant.
+flush, before any grant. The neighbor must put no flit toward the lane on the link later
+than 16 cycles after the credit reset reaches its pins. The lane discards every neighbor
+flit and grants nothing for 32 cycles after it sends the credit reset, so that a chunk
+sent before the reset can't be taken for one of a restarted segment; after that window
+the first flit it takes is one with ``sop``.
 
 Egress
 ------
@@ -290,7 +296,8 @@ Segments
 A lane merges one segment at a time, in the order of first headers on its local link.
 A segment opens when its first local header (``seq`` = 0) reaches the lane, and closes
 when both streams' last flits have been merged. At most 16 segments are open. A local
-first header for a 17th segment waits at the lane (the local link then stalls) until one
+first header for a 17th segment, or for a segment number whose previous use is still
+open, waits at the lane (the local link then stalls through its credits) until a segment
 closes. A local first header that has ``first_hop`` set opens a segment with no neighbor
 stream: the lane grants nothing for it and merges the local stream alone.
 
@@ -298,7 +305,9 @@ Credits and slots
 -----------------
 
 The reorder window has 16 chunk slots. When a segment opens, the lane grants its
-neighbor up to ``CONFIG.credits`` chunks ahead, each backed by a free slot. Each time a
+neighbor up to ``CONFIG.credits`` chunks ahead, each backed by a free slot. Every chunk
+needs a credit, the single flit of an empty stream included (it is sequence 0); that
+flit fills no slot and its reservation returns to the pool when it arrives. Each time a
 slot of the segment is read out by the merge for the last time, the slot is freed and
 the lane grants one chunk further. The grant for a freed slot leaves on
 ``nbr_credit_*`` at most six cycles after the slot's last read. The lane stops granting
@@ -321,15 +330,17 @@ Errors
 A neighbor chunk is dropped whole, and counted in ``NBR_DROPS``, when its first flit:
 
 * names a segment that is not open, or is open with the other generation;
-* has a sequence outside the segment's granted window, or that has already arrived;
+* has a sequence other than the next one expected for its segment, or above the highest granted;
 * has ``pairs`` above 4, or a short flit of the chunk lacks ``eos``;
 * belongs to a chunk longer than 16 flits.
 
 If the segment is open with that generation, it enters the error state. The lane then
-frees its slots, discards on arrival every later chunk of it without using a slot, keeps
-granting one chunk further for each discarded chunk so that the neighbor can finish its
-stream, and keeps the segment's entry until the neighbor stream's ``eos`` has arrived,
-in a kept or a dropped chunk. The merge discards what is left of the segment's two
+frees its unfilled slots (the merge discards the filled ones), sends one grant for the
+segment with sequence 4095 so that the neighbor can finish its stream at full rate,
+discards on arrival every later chunk of it without using a slot, and keeps the
+segment's entry until the neighbor stream's ``eos`` has arrived, in a kept or a dropped
+chunk. A chunk whose segment is not open, or is open with the other generation, changes
+no segment. The merge discards what is left of the segment's two
 streams, and the lane closes it downstream: if a result chunk of the segment is under
 way it ends with a flit with ``eop``, ``eos``, ``err`` and ``pairs`` = 0, otherwise the
 lane sends a one-flit stream with ``sop``, ``eop``, ``eos``, ``err`` and ``pairs`` = 0.

@@ -1,0 +1,236 @@
+Neighbor link and window tracker rules
+======================================
+
+The neighbor link carries chunks from the upstream lane and credit messages
+back to it. A credit message names a segment number, its generation and the
+highest sequence that the upstream lane may now send. The lane reserves one
+chunk slot for each sequence it grants, so the upstream lane can never send a
+chunk that has nowhere to go. This text gives the rules that the Murphi models
+in model/ made us fix, the window tracker pipeline that the RTL is to follow,
+and each counterexample as a bench case. The models and their limits are
+described in model/README.rst.
+
+Credits in normal operation
+---------------------------
+
+These rules are checked together in ``credit_link.m`` with two segment
+numbers, three segments, two credits per segment, three slots and streams of
+up to three chunks.
+
+1. A segment opens when its first local header reaches the tracker, and only
+   then does the lane grant credits for it. If the local header names a
+   segment number whose previous generation is still open, local ingress
+   holds it until that segment closes.
+2. Each grant reserves one free slot for one sequence and sends one credit
+   message with the new highest sequence. A segment holds at most its
+   configured number of credits (reserved or filled slots) at a time.
+3. Every chunk needs a credit, the empty stream's single flit included. That
+   flit is sequence 0. It fills no slot, and its reservation goes back to the
+   pool when it arrives.
+4. When the last flit of the neighbor stream (``eos``) arrives, the lane stops
+   granting for that segment and returns the slots it reserved for higher
+   sequences.
+5. The upstream lane keeps one credit limit per segment number. It applies a
+   credit message only if the message's generation is that of the next
+   segment it will send on that number, and it raises the limit only upward.
+   It clears the limit when it sends the stream's ``eos``. A message that is
+   repeated, late or of the other generation therefore does no harm.
+6. Credit messages can be repeated and reordered among themselves. A
+   credit-reset is never overtaken, and it never overtakes an older message.
+   The credit path is an in-order pipeline, so this holds with no extra logic.
+7. A chunk is accepted only if its segment is open in the same generation,
+   its sequence is the next one expected and a slot is reserved for it.
+
+The one-bit generation is enough because the credit path has a fixed latency
+of a few cycles. A stale credit would have to outlive two reuses of its
+segment number, which takes at least 32 segments on 16 numbers. The model
+reuses each number once and does not explore this case.
+
+Errors
+------
+
+A chunk with a bad header, or with no credit, is dropped whole. If its segment
+is open, the segment enters the error state:
+
+1. Its unfilled reservations return to the pool at once. Its filled slots are
+   released by the merge, which discards them in order.
+2. The lane sends one credit message naming the largest sequence (4095) for
+   the segment, using no slot. The upstream lane then drains the rest of the
+   stream at full rate.
+3. Every later chunk of the segment is discarded on arrival and takes no slot.
+   The tracker entry stays until the stream's ``eos`` is seen, also when it
+   comes on the last flit of a dropped chunk. The lane reads ``eos`` and
+   ``eop`` of a dropped chunk's flits for this purpose.
+4. When the segment is the merge's oldest and both its stream ends have been
+   seen, it closes and the packer sends it downstream with ``err`` set.
+
+Stopping the credits instead leaves the upstream lane holding chunks that it
+may not send, and nothing tells it to abandon them (case A below).
+
+A chunk whose segment number is not open, or is open in the other generation,
+is dropped and no segment changes state. In correct operation this happens
+only to chunks of a segment already in error, or before the quiet window
+below has ended. The model treats any other uncredited chunk as a protocol
+violation.
+
+A header whose segment can't be read puts the lane in the link-error state.
+The lane then discards every neighbor flit and grants nothing until software
+flushes it. The flush does to the link what ``rst_n`` does, so both are
+described once below.
+
+Reset and flush
+---------------
+
+After ``rst_n`` or a flush every tracker entry and slot is free, and the
+segments that were open are lost. The lane then:
+
+1. sends a credit-reset as its first credit message. The upstream lane drops
+   every credit and any partial chunk, and stops sending until new credit
+   arrives.
+2. discards every neighbor flit and grants no credit for a quiet window of W
+   cycles after the credit-reset leaves the lane. After the window the first
+   flit taken is one with ``sop``.
+
+Software restarts the lost segments from the oldest one that had not closed,
+with the same numbers and generations. The model shows that without the
+quiet window a chunk sent before the reset can reach the tracker after the
+restart (case C below). The window must cover the credit-reset's trip to the
+upstream pins (at most 6 cycles), the time R that the upstream lane takes to
+put its last flit on the link after the credit-reset reaches its pins, and
+that flit's trip to the tracker (about 6 cycles through the west-edge
+register, the repeater stage and ingress). So W = 12 + R. R must be bounded
+by the interface specification, including flits already in the sender's
+egress FIFO. The minimum length of ``rst_n`` does not cover this, because
+``nbr_in_ready`` is low during reset and holds the upstream lane's flits back
+until it ends.
+
+Window tracker pipeline
+-----------------------
+
+The RTL follows this pipeline. It was checked cycle by cycle in
+``window_pipe.m`` with two numbers, four segments, two credits and three
+slots. Each tracker entry holds the state (idle, open, error), generation,
+next sequence expected on the link, next sequence to merge, highest sequence
+granted, the ``eos`` flag with the stream length, and one reservation way per
+credit. Way ``seq mod credits`` holds the slot reserved for that sequence.
+
+Ingress presents at most one tracker request per cycle: a header, or a
+stream end, or both on a one-flit chunk.
+
+==========  ==============  ===========================================================
+cycle       unit            work
+==========  ==============  ===========================================================
+t           stage 1         read the entry of the request's segment, through the
+                            bypass below. Check state open, generation, sequence equal
+                            to the expected one and not above the granted one, and a
+                            valid reservation way. Register the entry number, sequence,
+                            ``eos``, empty flag, result and slot, and give the slot
+                            to the reorder window for the data writes.
+t+1         stage 2         write the entry. On a good chunk advance the expected
+                            sequence and mark the slot filled (or free it for an empty
+                            stream). On ``eos`` set the flag and length and free the
+                            unfilled reservations. On a failed check of an open
+                            segment enter the error state and free the unfilled
+                            reservations.
+r           merge           last read of a slot. The release (entry, slot, sequence)
+                            is registered.
+r+1         credit unit     clear the reservation way and advance the merged sequence.
+                            Give the slot to its own segment if that segment still
+                            takes credit, else to the oldest open segment that does,
+                            else to the free list. Load the credit message into the
+                            output register.
+r+2         lane output     the credit message is at the lane's ``nbr_credit`` register
+==========  ==============  ===========================================================
+
+The bypasses and priorities are these:
+
+1. Stage 1 takes the state, expected sequence, ``eos`` flag and reservation
+   ways from stage 2 when stage 2 holds a request for the same entry. Well
+   formed traffic puts the headers of one segment at least 16 cycles apart,
+   so only a short chunk exercises the bypass. Without it a repeated header
+   would be accepted and written over the slot that stage 2 is filling.
+2. Stage 1 needs no bypass from the credit unit. A chunk can use a credit
+   only after its message has left the lane, so its header reaches stage 1
+   after the credit unit's write has landed. The way that the credit unit
+   writes belongs to a sequence not yet granted, which no header in stage 1
+   reads.
+3. The credit unit reads the entry through stage 2's write of the same cycle.
+   It must see a new ``eos`` or error state, or it grants a slot that is never
+   used (case E below).
+4. A released slot's credit has priority over every other grant. At most one
+   credit message leaves per cycle. Grants from the free list (a newly opened
+   segment, or slots freed by ``eos``) and the single grant of an errored
+   segment wait for a cycle with no release.
+5. The free list is registered. A slot that stage 2 frees is granted from the
+   next cycle on, so the credit unit and stage 2 never hand out one slot
+   twice.
+6. The merge keeps its own read sequence for the oldest open segment. The
+   tracker's merged sequence follows one cycle later in the credit unit.
+7. A segment closes in a cycle with no release pending and no request for
+   it in stage 2, once ``eos`` is seen, every chunk is merged and it holds no
+   slot. A segment opens only on an idle entry, so the open and close of one
+   number never fall in the same cycle.
+
+A released slot's credit is in the output register two cycles after the
+slot's last read (cycles r and r+1). With the repeater stage and the
+west-edge output register it reaches the pins within the six-cycle bound.
+
+Bench cases from the counterexamples
+------------------------------------
+
+Each case below is a counterexample that a model found with the rule
+switched off. The bench runs it against the RTL with the rule in place.
+
+A. Errored segment with its credits stopped (``credit_link_stop``).
+   Inputs: a segment whose neighbor stream has six chunks, credits per
+   segment 2, the header of chunk 3 corrupted, then two good segments.
+   With credits stopped the upstream lane sends its last credited chunk,
+   waits for credit for the next sequence forever and never reaches the next
+   segment. Expected: after the drop the lane sends one credit message for
+   the segment with sequence 4095, discards chunks 4 and 5 without using a
+   slot, closes the segment downstream with ``err`` once chunk 5's ``eos``
+   arrives, and merges both later segments normally. The same case with
+   ``eos`` on the corrupted chunk itself must also close.
+
+B. Credit outliving its segment (``credit_link_nogen``, Larvikite-SRE design
+   review, R3). Inputs: more than 16 segments so that numbers wrap. One use
+   of a number (5, say) is an empty stream, and the lane grants sequences 0
+   and 1 for it before the empty flit arrives. The bench's neighbor model
+   holds the credit message for sequence 1 back until the next use of
+   number 5 has started on the neighbor side. Without the generation the
+   neighbor applies it to the new segment and sends chunks that have no slot.
+   Expected: every credit message carries the generation of the segment that
+   it was granted for, the neighbor model ignores the late one, the lane drops
+   nothing and every segment closes.
+
+C. Chunk from before a reset (``credit_link_noquiet``). Inputs: the neighbor
+   model has sent a chunk (an empty stream in the model's trace) that is
+   still on the link when ``rst_n`` is asserted for its minimum length, and
+   software restarts the same segment with the same number and generation as
+   soon as reset ends. Without the quiet window that chunk reaches the
+   tracker and is taken as the restarted segment's data, or puts it in error.
+   Expected: the credit-reset is the first credit message after reset, no
+   flit that arrives within W cycles of it is written into the window, and
+   the restarted segment merges only the data sent after the credit-reset.
+
+D. Back-to-back requests to one entry (``window_pipe_noheaderbypass``).
+   Inputs: two one-flit chunks of one segment (sequence 0 then 1, both
+   credited) whose headers reach the tracker in consecutive cycles, and in a
+   second run a one-flit chunk followed in the next cycle by a header that
+   repeats its sequence. Without the bypass stage 1 reads the old expected
+   sequence, so it rejects the second chunk and errors a good segment, and
+   it accepts the repeated header into the slot just filled. Expected: the
+   second chunk is accepted into its own slot, and the repeated header is
+   dropped and puts the segment in error. The first run is the model's
+   trace; the second follows from the same stale read.
+
+E. Release meeting ``eos`` (``window_pipe_nocreditbypass``). Inputs: a
+   segment whose neighbor stream has two chunks, with the merge's last read
+   of chunk 0 in the same cycle as chunk 1's ``eos`` request enters stage 1.
+   Without the bypass the credit unit reads the entry before ``eos`` is
+   written, grants the released slot for sequence 2, and that reservation is
+   never filled or freed, so the segment never closes. The same happens with
+   a bad header in place of ``eos``. Expected: no credit message names the
+   segment after its ``eos`` reaches stage 2, and all 16 slots are free once
+   the segment closes. The bench sweeps the gap between the last read and the
+   ``eos`` request over 0 to 3 cycles, with and without a bad header.
