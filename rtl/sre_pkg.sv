@@ -14,6 +14,9 @@ package sre_pkg;
   localparam int SCAN_CHAINS_LANE = 4;
   localparam int SCAN_CHAINS_TOP = 24;
 
+  // Pairs merged per cycle in every lane; the egress FIFOs are sized from it
+  localparam int LANE_MERGE_WIDTH = 2;
+
   // Sideband bit positions
   localparam int SIDE_SOP = 0;
   localparam int SIDE_SEG_LSB = 1;
