@@ -251,8 +251,9 @@ carries the lane's own contribution, one stream per segment, segments in the ord
 lane will merge them. The neighbor link carries the previous hop's result streams,
 segment after segment in the previous hop's order, which need not be the order in which
 this lane merges them: the reorder window holds the chunks of later segments until the
-merge reaches them, and the credits bound how far each segment may run ahead. The chunks
-of one segment arrive in sequence order, and the flits of one chunk are contiguous.
+merge reaches them, and the credits bound how far each segment may run ahead. Within the
+granted window the chunks of one segment may arrive in any order, and the flits of one
+chunk are contiguous.
 
 Credit messages
 ---------------
@@ -260,16 +261,23 @@ Credit messages
 A grant names a segment, its generation and the highest sequence that the neighbor may
 now send. It is absolute, so a repeated or late grant does no harm: the neighbor keeps
 for each segment the highest limit received for the current generation and ignores a
-grant for the other generation. The neighbor sends a chunk of segment ``s`` with
+grant for the other generation. It also ignores every grant for a segment number during
+24 cycles after it sends the ``eos`` of a stream of that number, because grants that the
+lane sent before it saw that ``eos`` may still be on their way. This matters when the
+number's next stream on the link has the same generation, which happens when a use of
+the number in between was a first-hop segment at this lane. The 24 cycles cover the
+engine's own credit path (six cycles), the ``eos`` flit's trip to the tracker and up to
+eight cycles of link delay each way. The neighbor sends a chunk of segment ``s`` with
 sequence ``q`` only while its limit for ``s`` is at least ``q``.
 
 A credit reset tells the neighbor to drop every credit of this lane and to abandon any
 chunk that it has started toward it. Each lane sends one after ``rst_n`` ends and after a
 flush, before any grant. The neighbor must put no flit toward the lane on the link later
-than 16 cycles after the credit reset reaches its pins. The lane discards every neighbor
-flit and grants nothing for 32 cycles after it sends the credit reset, so that a chunk
-sent before the reset can't be taken for one of a restarted segment; after that window
-the first flit it takes is one with ``sop``.
+than 16 cycles after the credit reset reaches its pins. From the end of the reset or the
+flush until 32 cycles after it sends the credit reset, the lane discards every neighbor
+flit, counting nothing and entering no error state, and grants nothing. The tail of a
+chunk cut by the reset, or a chunk sent before it, can therefore never be taken for one
+of a restarted segment. After that window the first flit it takes must have ``sop``.
 
 Egress
 ------
@@ -330,14 +338,14 @@ Errors
 A neighbor chunk is dropped whole, and counted in ``NBR_DROPS``, when its first flit:
 
 * names a segment that is not open, or is open with the other generation;
-* has a sequence other than the next one expected for its segment, or above the highest granted;
+* has a sequence below the next one to merge, above the highest granted, or that has already arrived;
 * has ``pairs`` above 4, or a short flit of the chunk lacks ``eos``;
 * belongs to a chunk longer than 16 flits.
 
 If the segment is open with that generation, it enters the error state. The lane then
-frees its unfilled slots (the merge discards the filled ones), sends one grant for the
-segment with sequence 4095 so that the neighbor can finish its stream at full rate,
-discards on arrival every later chunk of it without using a slot, and keeps the
+frees its unfilled slots (the merge discards the filled ones), discards on arrival every
+later chunk of it without using a slot, grants one chunk further for each dropped or
+discarded chunk so that the neighbor can always finish its stream, and keeps the
 segment's entry until the neighbor stream's ``eos`` has arrived, in a kept or a dropped
 chunk. A chunk whose segment is not open, or is open with the other generation, changes
 no segment. The merge discards what is left of the segment's two
