@@ -1,0 +1,147 @@
+# Larvikite-SRE build: synthesis, floorplan, power grid and placement for each level
+
+include tools/tools.mk
+-include model/model.mk
+
+BUILD := build
+FLOW_DIR := flow
+LEVELS := sre_lane larvikite_sre
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT := LVT RVT SLVT
+VT_TAG = $(patsubst %VT,%,$(1))
+slow_libs = $(foreach vt,$(VT),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+export PLATFORM_DIR FLOW_DIR
+export SLOW_LIBS := $(slow_libs)
+export MACRO_SLOW_LIBS := $(LIB_DIR)/fakeram7_64x256.lib
+export LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+# DFFHQx4 has no scan twin, and scan flops come in after the floorplan. The only clock
+# gate is ICGx1; latches and set/reset flops are for the wrappers alone.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* DHL* DLL* DFFASRHQN* \
+	ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+export SYNTH_EFFORT := high
+
+# Sources of a level, as its design file lists them; RTL_<level> on the command line
+# stands in for them.
+design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+RTL_sre_lane ?= $(call design_files,sre_lane)
+RTL_larvikite_sre ?= $(call design_files,larvikite_sre)
+
+# Hardened blocks that a level's synthesis keeps as black boxes; BLOCK_LIBS_<level> may
+# name their timing models
+BLACKBOXES_larvikite_sre := sre_lane
+
+FLOW_LIB := $(wildcard $(FLOW_DIR)/lib/*.tcl)
+
+# A stamp holds the hash of its inputs and is rewritten only when that changes, so a
+# fresh checkout with new file dates redoes nothing. Synthesis reads a copy of the sources,
+# which the equivalence check reads too, so one run sees one version of the RTL.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(filter-out FORCE,$(1)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE all synth floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-flow-fails clean-build
+FORCE:
+
+all: place
+
+# The top's lane views, floorplan inputs and reports
+include $(FLOW_DIR)/larvikite_sre/top.mk
+
+# One level's stages
+define level_rules
+$(BUILD)/$(1)/synth.stamp: $$(RTL_$(1)) tools/synth.tcl tools/tools.mk constraints/$(1).sdc FORCE
+	$$(call stamp,$$^,$(1) $$(VT) $$(DONT_USE_CELLS) $$(CLOCK_GATE_CELL) $$(SYNTH_EFFORT) $$(RTL_$(1)) $$(BLACKBOXES_$(1)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $$(@D)
+	rm -rf $(BUILD)/$(1)/synth/sources
+	mkdir -p $(BUILD)/$(1)/synth/sources
+	cp --parents $$(RTL_$(1)) $(BUILD)/$(1)/synth/sources/
+	printf '$(BUILD)/$(1)/synth/sources/%s\n' $$(RTL_$(1)) > $(BUILD)/$(1)/synth/files.f
+	env SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" $$(call synth_run,$(1),$(BUILD)/$(1)/synth/files.f,constraints/$(1).sdc,$(BUILD)/$(1)/synth)
+
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/floorplan.tcl constraints/$(1).sdc $(FLOW_LIB) FORCE
+	$$(call stamp,$$^,$$(LEF_FILES) $$(SLOW_LIBS) $$(LANE_SIZE))
+
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	env NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC_FUNC=constraints/$(1).sdc $$(call pnr_run,$(1),floorplan)
+
+$(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/1_floorplan.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/pdn.tcl $(FLOW_LIB) FORCE
+	$$(call stamp,$$^,)
+
+$(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/pdn.stamp
+	env SDC_FUNC=constraints/$(1).sdc $$(call pnr_run,$(1),pdn)
+
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/2_pdn.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/place.tcl constraints/$(1).sdc $(FLOW_LIB) FORCE
+	$$(call stamp,$$^,)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.stamp
+	env SDC_FUNC=constraints/$(1).sdc $$(call pnr_run,$(1),place)
+
+$(BUILD)/$(1)/equiv.pass: $(BUILD)/$(1)/3_place.odb tools/equiv.sh
+	$$(call equiv_run,$(1),$(BUILD)/$(1)/3_place.func.v,$(BUILD)/$(1)/synth/files.f,$(BUILD)/$(1)/synth/hints,$(BUILD)/$(1)/equiv,scan_out)
+	touch $$@
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) equiv-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/2_pdn.odb
+place-$(1): $(BUILD)/$(1)/3_place.odb
+equiv-$(1): $(BUILD)/$(1)/equiv.pass
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+pdn: $(foreach level,$(LEVELS),pdn-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# CI part of the flow: the lane through placement with its checks, the placed netlist
+# proved against the RTL, the early sign-off of both levels (the top from its netlist,
+# until it is placed) and the floorplan check with its failing case.
+ci-flow:
+	$(MAKE) place-sre_lane
+	$(MAKE) equiv-sre_lane
+	$(MAKE) lane-views
+	$(MAKE) synth-larvikite_sre
+	signoff run signoff/sre_lane.toml --early $(BUILD)/sre_lane/3_place.def > $(BUILD)/sre_lane/early.log 2>&1 & lane=$$!; \
+	signoff run signoff/larvikite_sre.toml --early $(BUILD)/larvikite_sre/synth/larvikite_sre.v > $(BUILD)/larvikite_sre/early.log 2>&1 & top=$$!; \
+	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
+	tail -1 $(BUILD)/sre_lane/early.log; tail -1 $(BUILD)/larvikite_sre/early.log; \
+	test $$lane_status -eq 0 && test $$top_status -eq 0
+	$(MAKE) check-floorplan check-floorplan-fails check-flow-fails
+
+# Floorplan and scan targets of the placed lane; the test case must make it fail
+check-floorplan: $(BUILD)/sre_lane/3_place.odb
+	env DB=$(BUILD)/sre_lane/3_place.odb SETTINGS=$(FLOW_DIR)/sre_lane/settings.tcl CASE= \
+		$(call pnr_script,scripts/check_floorplan.tcl,$(BUILD)/sre_lane/check_floorplan.log)
+	@grep '^check_floorplan:' $(BUILD)/sre_lane/check_floorplan.log
+
+check-floorplan-fails: $(BUILD)/sre_lane/3_place.odb
+	@if env DB=$(BUILD)/sre_lane/3_place.odb SETTINGS=$(FLOW_DIR)/sre_lane/settings.tcl CASE=tests/cases/floorplan_faults.tcl \
+		$(call pnr_try,scripts/check_floorplan.tcl,$(BUILD)/sre_lane/check_floorplan_faults.log); then \
+		echo "check_floorplan passed a damaged lane"; exit 1; fi
+	@grep -c '^FAIL' $(BUILD)/sre_lane/check_floorplan_faults.log | xargs echo "check_floorplan: damaged lane failed with faults:"
+	@for fault in outline macros keep-out pins layers scan; do \
+		grep -q "^FAIL $$fault" $(BUILD)/sre_lane/check_floorplan_faults.log || { echo "no $$fault fault found"; exit 1; }; done
+
+# The flow's stop checks, each on a damaged copy of the placed lane
+check-flow-fails: $(BUILD)/sre_lane/3_place.odb
+	env DB=$(BUILD)/sre_lane/3_place.odb $(call pnr_script,tests/cases/flow_check_faults.tcl,$(BUILD)/sre_lane/flow_check_faults.log)
+	@grep '^flow checks:' $(BUILD)/sre_lane/flow_check_faults.log
+
+clean-build:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

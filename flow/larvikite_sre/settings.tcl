@@ -1,0 +1,58 @@
+# Top settings by stage, read by the flow and by its checks
+
+# Floorplan: a 2:1 rectangle, lanes 0 to 3 in the south row (R0) and 4 to 7 in the north
+# row (MX), every lane's pin edge facing the band between the rows
+set aspect 0.5
+set lane_master sre_lane
+set lane_count 8
+set south_row {0 1 2 3}
+set north_row {4 5 6 7}
+set max_channel 10.0
+set edge_margin 5.0
+set core_margin 2.0
+set tap_pitch 25.0
+
+# Pins by interface and edge
+set pin_sides {
+    left   {nbr_*}
+    bottom {loc_*}
+    right  {egr_*}
+    top    {clk rst_n reg_* scan_* test_mode}
+}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M7}
+set vertical_pin_tracks 3
+
+# Placement regions of the pipeline stages
+set stage_density 0.35
+set east_density 0.30
+set least_region_depth 8.0
+set middle_region_side 40.0
+
+# A neighbor repeater stands this far west of its lane's pins: the lane port's 300 ps
+# covers that much band wire, and the hop from the west edge, a whole cycle, gets shorter.
+set repeater_lead 200.0
+
+# Grid: M7 straps onto the lanes' M6 pins, M8 and M9 the main mesh, fed from bumps on a
+# 50 um pitch, the other rail offset by 25 um in both directions; the M9 straps under the
+# bumps are the supply pins
+set supply_nets {VDD VSS}
+set grid_pin_layer M9
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 16.0
+set bump_strap_width 1.6
+set bump_strap_offsets {-5.0 0.0 5.0}
+set bump_point_offsets {-6.0 0.0 6.0}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set congestion_adjustment 0.25
+
+# Placement
+set place_density 0.60
+
+# Scan: the top's own chains, 16 to 22 on clk and 23 on reg_clk
+set scan_enable scan_en
+set scan_chain_clocks {clk {16 17 18 19 20 21 22} reg_clk {23}}
