@@ -48,9 +48,6 @@ module larvikite_sre
   logic                    core_rst_n;
   logic                    reg_side_rst_n;
   logic [LANES-1:0]        lane_rst_n_q;
-  logic                    west_rst_n_q;
-  logic                    band_rst_n_q;
-  logic                    east_rst_n_q;
   logic                    middle_rst_n_q;
 
   logic [LANES-1:0]        lane_clk;
@@ -58,11 +55,13 @@ module larvikite_sre
   logic [LANES-1:0]        accept;
   logic [LANES-1:0]        power_enable;
   logic [LANES-1:0]        pwr_busy;
-  logic [LANES-1:0]        nbr_empty;
-  logic [LANES-1:0]        loc_empty;
+  logic [LANES-1:0]        nbr_busy;
+  logic [LANES-1:0]        nbr_repeater_busy;
+  logic [LANES-1:0]        loc_busy;
   logic [LANES-1:0]        nbr_pending;
   logic [LANES-1:0]        loc_pending;
   logic [LANES-1:0]        credits_home;
+  logic [LANES-1:0]        egress_busy;
   logic [LANES-1:0]        write_busy;
 
   logic [LANES-1:0]        nbr_ready_q;
@@ -119,19 +118,16 @@ module larvikite_sre
     .rst_n_out(reg_side_rst_n)
   );
 
-  // Registered reset copies toward each lane and each top region
+  // Registered reset copies toward each lane and the middle of the band
+  // The stages at the west edge, along the band and at the east edge keep their own copies,
+  // one register after the synchronizer like these, so that every region leaves reset at
+  // the same edge.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       lane_rst_n_q <= '0;
-      west_rst_n_q <= 1'b0;
-      band_rst_n_q <= 1'b0;
-      east_rst_n_q <= 1'b0;
       middle_rst_n_q <= 1'b0;
     end else begin
       lane_rst_n_q <= '1;
-      west_rst_n_q <= 1'b1;
-      band_rst_n_q <= 1'b1;
-      east_rst_n_q <= 1'b1;
       middle_rst_n_q <= 1'b1;
     end
   end
@@ -150,7 +146,7 @@ module larvikite_sre
       .REPEATER(NBR_REPEATER[l])
     ) u_nbr (
       .clk              (clk),
-      .rst_n            (west_rst_n_q),
+      .rst_n            (core_rst_n),
       .accept           (accept[l]),
       .pin_valid        (nbr_in_valid[l]),
       .pin_data         (nbr_in_data[DATA_W*l +: DATA_W]),
@@ -170,12 +166,13 @@ module larvikite_sre
       .lane_credit_seg  (lane_nbr_credit_seg[4*l +: 4]),
       .lane_credit_gen  (lane_nbr_credit_gen[l]),
       .lane_credit_seq  (lane_nbr_credit_seq[SEQ_W*l +: SEQ_W]),
-      .empty            (nbr_empty[l])
+      .busy             (nbr_busy[l]),
+      .repeater_busy    (nbr_repeater_busy[l])
     );
 
     sre_loc_stage u_loc (
       .clk        (clk),
-      .rst_n      (band_rst_n_q),
+      .rst_n      (core_rst_n),
       .accept     (accept[l]),
       .pin_valid  (loc_in_valid[l]),
       .pin_data   (loc_in_data[DATA_W*l +: DATA_W]),
@@ -186,27 +183,28 @@ module larvikite_sre
       .lane_data  (lane_loc_data[DATA_W*l +: DATA_W]),
       .lane_side  (lane_loc_side[SIDE_W*l +: SIDE_W]),
       .lane_credit(lane_loc_credit[l]),
-      .empty      (loc_empty[l])
+      .busy       (loc_busy[l])
     );
   end
 
   // Egress crossbar
   sre_egress u_egress (
-    .clk         (clk),
-    .rst_n       (east_rst_n_q),
-    .accept      (accept),
-    .lane_valid  (lane_out_valid),
-    .lane_data   (lane_out_data),
-    .lane_side   (lane_out_side),
-    .lane_credit (lane_out_credit),
-    .credits_home(credits_home),
-    .hop_load    (next_hop_load),
-    .hop_value   (next_hop),
-    .egr_valid   (egr_valid_q),
-    .egr_data    (egr_data),
-    .egr_side    (egr_side),
-    .egr_lane    (egr_lane),
-    .egr_grant   (egr_grant)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .accept       (accept),
+    .lane_valid   (lane_out_valid),
+    .lane_data    (lane_out_data),
+    .lane_side    (lane_out_side),
+    .lane_credit  (lane_out_credit),
+    .credits_home (credits_home),
+    .repeater_busy(egress_busy),
+    .hop_load     (next_hop_load),
+    .hop_value    (next_hop),
+    .egr_valid    (egr_valid_q),
+    .egr_data     (egr_data),
+    .egr_side     (egr_side),
+    .egr_lane     (egr_lane),
+    .egr_grant    (egr_grant)
   );
 
   // Register port and register block
@@ -254,19 +252,23 @@ module larvikite_sre
 
   // Lane power controller
   sre_power_ctrl u_power (
-    .clk          (clk),
-    .rst_n        (middle_rst_n_q),
-    .core_rst_n   (core_rst_n),
-    .scan_en      (scan_en),
-    .power_enable (power_enable),
-    .pwr_busy     (pwr_busy),
-    .stages_empty (nbr_empty & loc_empty),
-    .credits_home (credits_home),
-    .write_busy   (write_busy),
-    .flit_pending (nbr_pending | loc_pending),
-    .lane_clk     (lane_clk),
-    .running      (running),
-    .accept       (accept)
+    .clk              (clk),
+    .rst_n            (middle_rst_n_q),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
+    .power_enable     (power_enable),
+    .lane_busy        (pwr_busy),
+    .nbr_busy         (nbr_busy),
+    .nbr_repeater_busy(nbr_repeater_busy),
+    .nbr_pending      (nbr_pending),
+    .loc_busy         (loc_busy),
+    .loc_pending      (loc_pending),
+    .credits_home     (credits_home),
+    .egress_busy      (egress_busy),
+    .write_busy       (write_busy),
+    .lane_clk         (lane_clk),
+    .running          (running),
+    .accept           (accept)
   );
 
   // Scan: two chains per lane pass through it, joined by wires; the top's own chains

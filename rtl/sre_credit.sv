@@ -109,9 +109,10 @@ module sre_credit
       pick_valid <= 1'b0;
       pick <= '0;
     end else begin
+      // One cycle more than the window, because the ingress sees a flit a cycle after the pins
       if (send_reset) begin
         reset_pending <= 1'b0;
-        quiet_count <= 6'(QUIET_CYCLES);
+        quiet_count <= 6'(QUIET_CYCLES + 1);
       end else if (quiet_count != '0) begin
         quiet_count <= quiet_count - 6'd1;
       end

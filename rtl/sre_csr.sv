@@ -150,9 +150,20 @@ module sre_csr
     logic [31:0] wr_data_q;
     logic        issue;
     logic        load;
+    logic        busy_q;
 
     assign issue = write_state_q == PENDING && write_lane_q == 3'(l) && accept[l];
-    assign write_busy[l] = (write_state_q != IDLE && write_lane_q == 3'(l)) || wr_valid_q;
+
+    // Write in flight, as a register for the power controller
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy_q <= 1'b0;
+      end else begin
+        busy_q <= (write_state_q != IDLE && write_lane_q == 3'(l)) || wr_valid_q;
+      end
+    end
+
+    assign write_busy[l] = busy_q;
 
     // Write register toward the lane
     always_ff @(posedge clk) begin

@@ -1,5 +1,9 @@
 // Egress crossbar: per lane an output FIFO fed under credit flow control, per switch port a
 // chunk-atomic round-robin arbiter and an output register.
+// The arbiters and port registers sit at the east edge and see only registers there: a
+// lane's flit is written straight into its FIFO entry, and the arbiter learns of it from
+// the FIFO's own arrival flag a cycle later. Power and next-hop inputs from the middle are
+// copied into east-edge registers before any logic uses them.
 // Each port picks its next flit one cycle ahead, once for each outcome of the cycle (port
 // register loads or holds), and keeps both picks as one-hot registers. egr_grant is only
 // registered to choose between them, and drives the load enables and FIFO pops, so the lane
@@ -11,16 +15,18 @@ module sre_egress
 #(
   parameter int MERGE_WIDTH = LANE_MERGE_WIDTH,
   // A credit's loop in clock edges for a lane near the east edge: the lane sends a flit, the
-  // FIFO takes it, the port register pops it and sets the credit register, and the lane counts
-  // the credit and sends with it at the next edge. Lanes 0, 1, 4 and 5 add a repeater stage
-  // each way.
-  parameter int NEAR_LOOP = 4,
-  parameter int FAR_LOOP = 6,
+  // FIFO entry and its arrival flag take it, the arbiter picks it, the port register pops it
+  // and sets the credit register, the lane's input register takes the credit, its packer
+  // counts it and lifts its hold, and it sends at the next edge. Lanes 0, 1, 4 and 5 add a
+  // repeater stage each way.
+  parameter int NEAR_LOOP = 7,
+  parameter int FAR_LOOP = 9,
   parameter int NEAR_DEPTH = (NEAR_LOOP * MERGE_WIDTH + PAIRS_PER_FLIT - 1) / PAIRS_PER_FLIT,
   parameter int FAR_DEPTH = (FAR_LOOP * MERGE_WIDTH + PAIRS_PER_FLIT - 1) / PAIRS_PER_FLIT,
   parameter logic [LANES-1:0] FAR_LANES = 8'b0011_0011
 ) (
   input  logic                     clk,
+  // synchronized core reset; every lane stage and port takes it through its own register
   input  logic                     rst_n,
   input  logic [LANES-1:0]         accept,
 
@@ -28,7 +34,9 @@ module sre_egress
   input  logic [LANES*DATA_W-1:0]  lane_data,
   input  logic [LANES*SIDE_W-1:0]  lane_side,
   output logic [LANES-1:0]         lane_credit,
+  // registered flags for the power controller
   output logic [LANES-1:0]         credits_home,
+  output logic [LANES-1:0]         repeater_busy,
 
   // hop_value is the next-hop register itself, held between writes
   input  logic                     hop_load,
@@ -44,9 +52,8 @@ module sre_egress
   localparam int FLIT_W = DATA_W + SIDE_W;
   localparam logic [3*LANES-1:0] HOP_RESET = 24'hFAC688;
 
-  logic [LANES*PORTS-1:0]    route_q;
-  logic [LANES-1:0]          moving_q;
-  logic [LANES-1:0]          push;
+  logic [LANES*PORTS-1:0]    route;
+  logic [LANES-1:0]          arrived;
   logic [LANES-1:0]          nonempty;
   logic [LANES-1:0]          several;
   logic [LANES-1:0]          pop;
@@ -78,66 +85,68 @@ module sre_egress
     end
   endfunction
 
-  // Routes: one-hot port per lane. A next-hop write withdraws every route, so that no port
-  // starts a new chunk of the lane; the new route is set once no port is in the middle of one
-  // of the lane's chunks, holds one of its flits or has picked one. A chunk is then never
-  // split, and the lane's next chunk cannot overtake the last flit of the one before.
-  for (genvar l = 0; l < LANES; l++) begin : g_route
-    logic held;
-
-    always_comb begin
-      held = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        held = held || port_holds[LANES*p + l];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        route_q[PORTS*l +: PORTS] <= PORTS'(1) << HOP_RESET[3*l +: 3];
-        moving_q[l] <= 1'b0;
-      end else if (hop_load) begin
-        route_q[PORTS*l +: PORTS] <= '0;
-        moving_q[l] <= 1'b1;
-      end else if (moving_q[l] && !held) begin
-        route_q[PORTS*l +: PORTS] <= PORTS'(1) << hop_value[3*l +: 3];
-        moving_q[l] <= 1'b0;
-      end
-    end
-  end
-
-  // Lane FIFOs and credit returns
+  // Lane FIFOs, credit returns and routes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam bit FAR = FAR_LANES[l];
     localparam int DEPTH = FAR ? FAR_DEPTH : NEAR_DEPTH;
     localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
     localparam int COUNT_W = $clog2(DEPTH + 1);
 
-    logic [FLIT_W-1:0]  push_flit;
+    logic               rst_n_q;
+    logic               incoming;
+    logic [FLIT_W-1:0]  incoming_flit;
     logic [FLIT_W-1:0]  entry_q [DEPTH];
     logic [PTR_W-1:0]   write_ptr_q;
     logic [PTR_W-1:0]   read_ptr_q;
+    logic               arrived_q;
     logic [COUNT_W-1:0] count_q;
     logic               nonempty_q;
     logic [COUNT_W-1:0] owed_q;
+    logic               accept_q;
     logic               send;
     logic               credit_q;
     logic               credit_out;
-    logic               stages_busy;
+    logic               home_q;
+    logic [PORTS-1:0]   route_q;
+    logic               moving_q;
+    logic [2:0]         hop_q;
+    logic               hop_load_q;
+    logic               held;
 
-    // Repeater stage from the lane
+    // East-edge reset copy
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rst_n_q <= 1'b0;
+      end else begin
+        rst_n_q <= 1'b1;
+      end
+    end
+
+    // Repeater stage from the lane, at the lane's result pins, with its own reset copy
     if (FAR) begin : g_far
+      logic              rep_rst_n_q;
       logic              rep_valid_q;
       logic              rep_credit_q;
       logic [FLIT_W-1:0] rep_flit_q;
+      logic              busy_q;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
+          rep_rst_n_q <= 1'b0;
+        end else begin
+          rep_rst_n_q <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rep_rst_n_q) begin
           rep_valid_q <= 1'b0;
           rep_credit_q <= 1'b0;
+          busy_q <= 1'b0;
         end else begin
           rep_valid_q <= lane_valid[l];
           rep_credit_q <= credit_q;
+          busy_q <= rep_valid_q || rep_credit_q;
         end
       end
 
@@ -147,56 +156,69 @@ module sre_egress
         end
       end
 
-      assign push[l] = rep_valid_q;
-      assign push_flit = rep_flit_q;
+      assign incoming = rep_valid_q;
+      assign incoming_flit = rep_flit_q;
       assign credit_out = rep_credit_q;
-      assign stages_busy = rep_valid_q || rep_credit_q;
+      assign repeater_busy[l] = busy_q;
     end else begin : g_near
-      assign push[l] = lane_valid[l];
-      assign push_flit = {lane_side[SIDE_W*l +: SIDE_W], lane_data[DATA_W*l +: DATA_W]};
+      assign incoming = lane_valid[l];
+      assign incoming_flit = {lane_side[SIDE_W*l +: SIDE_W], lane_data[DATA_W*l +: DATA_W]};
       assign credit_out = credit_q;
-      assign stages_busy = 1'b0;
+      assign repeater_busy[l] = 1'b0;
     end
 
     // Entries
+    // The incoming flit goes straight into its entry. Only the write pointer and the
+    // arrival flag see the incoming valid; the count follows the flag a cycle later, so
+    // the arbiter works from east-edge registers alone.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic load;
 
-      assign load = push[l] && write_ptr_q == PTR_W'(i);
+      assign load = incoming && write_ptr_q == PTR_W'(i);
 
       always_ff @(posedge clk) begin
         if (load) begin
-          entry_q[i] <= push_flit;
+          entry_q[i] <= incoming_flit;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         write_ptr_q <= '0;
-      end else if (push[l]) begin
+      end else if (incoming) begin
         write_ptr_q <= (write_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : write_ptr_q + 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
+        arrived_q <= 1'b0;
+      end else begin
+        arrived_q <= incoming;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
         read_ptr_q <= '0;
       end else if (pop[l]) begin
         read_ptr_q <= (read_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
       end
     end
 
+    // count_q holds the entries written before the one that arrived_q flags
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         count_q <= '0;
         nonempty_q <= 1'b0;
-      end else if (push[l] != pop[l]) begin
-        count_q <= push[l] ? count_q + 1'b1 : count_q - 1'b1;
-        nonempty_q <= push[l] || count_q != COUNT_W'(1);
+      end else if (arrived_q != pop[l]) begin
+        count_q <= arrived_q ? count_q + 1'b1 : count_q - 1'b1;
+        nonempty_q <= arrived_q || count_q != COUNT_W'(1);
       end
     end
 
+    assign arrived[l] = arrived_q;
     assign nonempty[l] = nonempty_q;
     assign several[l] = count_q > COUNT_W'(1);
 
@@ -211,10 +233,18 @@ module sre_egress
 
     // Credits owed to the lane: the FIFO depth after reset, then one per pop. A pop sends
     // its credit in the same cycle, to keep the loop as short as counted above.
-    assign send = accept[l] && (owed_q != '0 || pop[l]);
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        accept_q <= 1'b0;
+      end else begin
+        accept_q <= accept[l];
+      end
+    end
+
+    assign send = accept_q && (owed_q != '0 || pop[l]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         owed_q <= COUNT_W'(DEPTH);
       end else if (pop[l] != send) begin
         owed_q <= pop[l] ? owed_q + 1'b1 : owed_q - 1'b1;
@@ -222,19 +252,65 @@ module sre_egress
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         credit_q <= 1'b0;
       end else begin
         credit_q <= send;
       end
     end
 
+    // Every credit with the lane and the FIFO empty; the far repeater reports on its own.
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        home_q <= 1'b0;
+      end else begin
+        home_q <= owed_q == '0 && !credit_q && count_q == '0 && !arrived_q;
+      end
+    end
+
     assign lane_credit[l] = credit_out;
-    assign credits_home[l] = owed_q == '0 && !credit_q && !stages_busy && count_q == '0;
+    assign credits_home[l] = home_q;
+
+    // Route: one-hot port. A next-hop write withdraws the route, so that no port starts a
+    // new chunk of the lane; the new route is set once no port is in the middle of one of
+    // the lane's chunks, holds one of its flits or has picked one. A chunk is then never
+    // split, and the lane's next chunk cannot overtake the last flit of the one before.
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        hop_q <= HOP_RESET[3*l +: 3];
+        hop_load_q <= 1'b0;
+      end else begin
+        hop_q <= hop_value[3*l +: 3];
+        hop_load_q <= hop_load;
+      end
+    end
+
+    always_comb begin
+      held = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        held = held || port_holds[LANES*p + l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        route_q <= PORTS'(1) << HOP_RESET[3*l +: 3];
+        moving_q <= 1'b0;
+      end else if (hop_load_q) begin
+        route_q <= '0;
+        moving_q <= 1'b1;
+      end else if (moving_q && !held) begin
+        route_q <= PORTS'(1) << hop_q;
+        moving_q <= 1'b0;
+      end
+    end
+
+    assign route[PORTS*l +: PORTS] = route_q;
   end
 
   // Switch ports
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic              rst_n_q;
     logic [LANES-1:0]  routed;
     logic              took_q;
     logic [LANES-1:0]  take_pick_q;
@@ -258,9 +334,18 @@ module sre_egress
     logic [LANES-1:0]  after_q;
     logic [LANES-1:0]  lane_hold;
 
+    // East-edge reset copy
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rst_n_q <= 1'b0;
+      end else begin
+        rst_n_q <= 1'b1;
+      end
+    end
+
     always_comb begin
       for (int l = 0; l < LANES; l++) begin
-        routed[l] = route_q[PORTS*l + p];
+        routed[l] = route[PORTS*l + p];
       end
     end
 
@@ -286,8 +371,8 @@ module sre_egress
     // with the flit taken. If it holds, the pick is made again from the present state.
     always_comb begin
       for (int l = 0; l < LANES; l++) begin
-        keep_available[l] = nonempty[l] || push[l];
-        take_available[l] = (select_q[l] ? several[l] : nonempty[l]) || push[l];
+        keep_available[l] = nonempty[l] || arrived[l];
+        take_available[l] = (select_q[l] ? several[l] : nonempty[l]) || arrived[l];
       end
     end
 
@@ -300,7 +385,7 @@ module sre_egress
     assign take = load && selected;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         took_q <= 1'b0;
         take_pick_q <= '0;
         keep_pick_q <= '0;
@@ -317,7 +402,7 @@ module sre_egress
 
     // Output register
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         valid_q <= 1'b0;
       end else if (load) begin
         valid_q <= selected;
@@ -325,7 +410,7 @@ module sre_egress
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         locked_q <= 1'b0;
         after_q <= {{(LANES-1){1'b1}}, 1'b0};
       end else if (take) begin

@@ -100,7 +100,6 @@ module sre_ingress
 
     logic             keep;
     logic             tracked;
-    logic             resync;
     logic [3:0]       cur_seg;
     logic             cur_gen;
     logic [SEQ_W-1:0] cur_seq;
@@ -124,9 +123,10 @@ module sre_ingress
                     | ((side.pairs != 3'd4) & !side.eos)
                     | (side.eos & !side.eop);
 
-    // Flits that arrive in the quiet time after a credit reset belong to chunks sent before it
-    // and are dropped without a count; after it the first flit taken is one with sop.
-    assign live = s1_valid & !quiet & !link_error & !(resync & !side.sop);
+    // Flits from the end of a reset or flush to the end of the quiet time belong to chunks cut
+    // by it, so they are dropped without a count or an error. After that every flit counts, and
+    // one without sop outside a chunk is a link error.
+    assign live = s1_valid & !quiet & !flush & !link_error;
     assign head = live & side.sop;
     assign body = live & !side.sop & in_chunk;
     assign stray = live & !side.sop & !in_chunk;
@@ -189,20 +189,17 @@ module sre_ingress
         count <= '0;
         keep <= 1'b0;
         tracked <= 1'b0;
-        resync <= 1'b1;
         link_error <= 1'b0;
       end else if (flush || quiet) begin
         in_chunk <= 1'b0;
         count <= '0;
         keep <= 1'b0;
         tracked <= 1'b0;
-        resync <= 1'b1;
         if (flush) begin
           link_error <= 1'b0;
         end
       end else begin
         if (head) begin
-          resync <= 1'b0;
           in_chunk <= !side.eop;
           count <= 5'd1;
           keep <= hdr_ok & !side.eop;
@@ -234,7 +231,7 @@ module sre_ingress
     assign drop_count = {1'b0, hdr_counted}
                       + {1'b0, abort_valid}
                       + {1'b0, stray}
-                      + {1'b0, s1_valid & !quiet & link_error & side.sop};
+                      + {1'b0, s1_valid & !quiet & !flush & link_error & side.sop};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -2,6 +2,8 @@
 // Ready is a register computed from a count of the lane's free staging places: the first
 // flit of a chunk spends one place and the rest of the chunk needs none, so ready stays
 // high inside a chunk. The lane returns one credit pulse per freed place.
+// The stage takes the synchronized reset and the power controller's accept bit through
+// registers of its own, because it sits far from the middle of the band.
 module sre_loc_stage
   import sre_pkg::*;
 (
@@ -20,11 +22,13 @@ module sre_loc_stage
   output logic [SIDE_W-1:0] lane_side,
   input  logic              lane_credit,
 
-  output logic              empty
+  output logic              busy
 );
 
   localparam int PLACES = 8;
 
+  logic              rst_n_q;
+  logic              accept_q;
   logic              ready_q;
   logic              pending_q;
   logic              valid_q;
@@ -39,6 +43,23 @@ module sre_loc_stage
   logic [3:0]        places_next;
   logic              in_chunk_next;
 
+  // Reset and accept copies
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rst_n_q <= 1'b0;
+    end else begin
+      rst_n_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      accept_q <= 1'b0;
+    end else begin
+      accept_q <= accept;
+    end
+  end
+
   assign take = pin_valid && ready_q;
   assign spend = take && pin_side[SIDE_SOP];
 
@@ -50,7 +71,7 @@ module sre_loc_stage
   assign in_chunk_next = take ? (pin_side[SIDE_SOP] || in_chunk_q) && !pin_side[SIDE_EOP] : in_chunk_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       places_q <= 4'(PLACES);
     end else if (spend || lane_credit) begin
       places_q <= places_next;
@@ -58,7 +79,7 @@ module sre_loc_stage
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       in_chunk_q <= 1'b0;
     end else if (take) begin
       in_chunk_q <= in_chunk_next;
@@ -67,12 +88,12 @@ module sre_loc_stage
 
   // Handshake and input register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       ready_q <= 1'b0;
       pending_q <= 1'b0;
       valid_q <= 1'b0;
     end else begin
-      ready_q <= accept && (in_chunk_next || places_next != 4'd0);
+      ready_q <= accept_q && (in_chunk_next || places_next != 4'd0);
       pending_q <= pin_valid && !ready_q;
       valid_q <= take;
     end
@@ -90,6 +111,6 @@ module sre_loc_stage
   assign lane_valid = valid_q;
   assign lane_data = data_q;
   assign lane_side = side_q;
-  assign empty = !valid_q;
+  assign busy = valid_q;
 
 endmodule

@@ -66,8 +66,14 @@ module sre_merge
   typedef logic [65:0] elem_t;
   typedef elem_t group_t [W];
 
+  // The invalid flags decide first. The keys of pairs beyond a flit's count were never
+  // written (a synthetic flit carries a stale or unwritten read register), so they must
+  // not reach the order of a valid and an invalid element, not even as an unknown.
   function automatic logic greater(elem_t x, elem_t y);
-    return x[65:32] > y[65:32];
+    if (x[65] != y[65]) begin
+      return x[65];
+    end
+    return x[64:32] > y[64:32];
   endfunction
 
   function automatic elem_t pad_elem();
@@ -399,6 +405,13 @@ module sre_merge
   group_t     m1_top;
   group_t     m1_new;
 
+  // A step that took in an err flit emits nothing: the pairs that it would emit can lie
+  // beyond the point where the errored stream was cut. Every earlier step only emitted
+  // pairs below the cut, so those stay.
+  logic m0_cut;
+
+  assign m0_cut = !m0_close && errored;
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       m1_valid <= 1'b0;
@@ -406,7 +419,7 @@ module sre_merge
       m1_close <= 1'b0;
       m1_err <= 1'b0;
     end else if (!hold) begin
-      m1_valid <= m0_valid;
+      m1_valid <= m0_valid && !m0_cut;
       m1_start <= m0_start;
       m1_close <= m0_close;
       m1_err <= m0_err;

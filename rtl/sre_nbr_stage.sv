@@ -2,6 +2,8 @@
 // The lane takes a flit on every cycle that it runs, so ready only follows the power
 // controller's accept bit. Ready is the register that qualifies the transfer, so no skid
 // entry is needed. Lanes far from the west edge get one repeater stage in each direction.
+// The west-edge registers and the repeater each take the synchronized reset through a copy
+// of their own and report their occupancy to the power controller from a register.
 module sre_nbr_stage
   import sre_pkg::*;
 #(
@@ -33,12 +35,15 @@ module sre_nbr_stage
   input  logic              lane_credit_gen,
   input  logic [SEQ_W-1:0]  lane_credit_seq,
 
-  output logic              empty
+  output logic              busy,
+  output logic              repeater_busy
 );
 
   localparam int FLIT_W = DATA_W + SIDE_W;
   localparam int MSG_W = 1 + 4 + 1 + SEQ_W;
 
+  logic              edge_rst_n_q;
+  logic              edge_busy_q;
   logic              ready_q;
   logic              pending_q;
   logic              in_valid_q;
@@ -49,15 +54,23 @@ module sre_nbr_stage
   logic [FLIT_W-1:0] fwd_flit;
   logic              back_valid;
   logic [MSG_W-1:0]  back_msg;
-  logic              repeater_busy;
   logic              out_valid_q;
   logic [MSG_W-1:0]  out_msg_q;
 
   assign take = pin_valid && ready_q;
 
-  // West-edge input register
+  // West-edge reset copy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      edge_rst_n_q <= 1'b0;
+    end else begin
+      edge_rst_n_q <= 1'b1;
+    end
+  end
+
+  // West-edge input register
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n_q) begin
       ready_q <= 1'b0;
       pending_q <= 1'b0;
       in_valid_q <= 1'b0;
@@ -79,18 +92,30 @@ module sre_nbr_stage
 
   // Repeater stages toward and from the lane
   if (REPEATER) begin : g_repeater
+    logic              rst_n_q;
     logic              rep_valid_q;
     logic [FLIT_W-1:0] rep_flit_q;
     logic              msg_valid_q;
     logic [MSG_W-1:0]  msg_q;
+    logic              busy_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        rst_n_q <= 1'b0;
+      end else begin
+        rst_n_q <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
         rep_valid_q <= 1'b0;
         msg_valid_q <= 1'b0;
+        busy_q <= 1'b0;
       end else begin
         rep_valid_q <= in_valid_q;
         msg_valid_q <= lane_credit_valid;
+        busy_q <= rep_valid_q || msg_valid_q;
       end
     end
 
@@ -110,7 +135,7 @@ module sre_nbr_stage
     assign fwd_flit = rep_flit_q;
     assign back_valid = msg_valid_q;
     assign back_msg = msg_q;
-    assign repeater_busy = rep_valid_q || msg_valid_q;
+    assign repeater_busy = busy_q;
   end else begin : g_direct
     assign fwd_valid = in_valid_q;
     assign fwd_flit = in_flit_q;
@@ -125,7 +150,7 @@ module sre_nbr_stage
 
   // West-edge credit output register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!edge_rst_n_q) begin
       out_valid_q <= 1'b0;
     end else begin
       out_valid_q <= back_valid;
@@ -142,6 +167,15 @@ module sre_nbr_stage
   assign pin_credit_valid = out_valid_q;
   assign {pin_credit_reset, pin_credit_seg, pin_credit_gen, pin_credit_seq} = out_msg_q;
 
-  assign empty = !in_valid_q && !repeater_busy && !out_valid_q;
+  // Occupancy of the west-edge registers, for the power controller
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n_q) begin
+      edge_busy_q <= 1'b0;
+    end else begin
+      edge_busy_q <= in_valid_q || out_valid_q;
+    end
+  end
+
+  assign busy = edge_busy_q;
 
 endmodule

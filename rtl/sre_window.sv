@@ -516,9 +516,11 @@ module sre_window
       if (take_open) begin
         order_wr <= order_wr + 5'd1;
       end
+      // The head follows the order only while it holds a segment; an empty order's next
+      // place may never have been written
       if (take_open && (order_wr[3:0] == order_rd_next[3:0])) begin
         head_seg <= stage_hdr.seg;
-      end else begin
+      end else if (order_rd_next != order_wr) begin
         head_seg <= order[order_rd_next[3:0]];
       end
     end
@@ -634,7 +636,9 @@ module sre_window
     end else begin
       credits_seen <= credits;
       scan_valid <= scan_active & !scan_restart;
-      scan_seg <= order[scan_index[3:0]];
+      if (scan_active && !scan_restart) begin
+        scan_seg <= order[scan_index[3:0]];
+      end
       scan_last <= scan_grant;
       scan_blocked <= scan_ok & scan_block[scan_seg];
       pool <= ({4'd0, free_count} > resv_total) ? 5'({4'd0, free_count} - resv_total) : 5'd0;

@@ -115,7 +115,8 @@ module tb_lane #(
       int in_flit;
       bit last;
       bit chunk_last;
-      d = '0;
+      // pairs beyond the count carry no meaning, so the lane must cope with unknowns there
+      d = 'x;
       in_flit = (n - 4 * f > 4) ? 4 : n - 4 * f;
       for (int p = 0; p < in_flit; p++) begin
         d[64 * p +: 64] = pairs[4 * f + p];
@@ -290,9 +291,35 @@ module tb_lane #(
     tx_seg.nbr_sent[cand_q[k]] = 1'b1;
   endtask
 
+  // Flits without sop: a flood from the end of a reset or flush through the last cycle of the
+  // quiet window (the 32 cycles from the one in which the credit reset is on the port), and a
+  // single stray, at once after the window with stray_after
+  bit flood = 1'b0;
+  bit stray_now = 1'b0;
+  bit stray_after = 1'b0;
+  int since_reset = -1;
+  int flood_flits = 0;
+  localparam int QUIET_WINDOW = 32;
+
   always @(negedge clk) begin
     nbr_in_valid <= 1'b0;
-    if (!rst_n) begin
+    if (nbr_credit_valid && nbr_credit_reset) begin
+      since_reset = 0;
+    end else if (since_reset >= 0) begin
+      since_reset++;
+    end
+    if (flood && since_reset >= QUIET_WINDOW) begin
+      flood = 1'b0;
+      stray_now = stray_after;
+      stray_after = 1'b0;
+    end
+    if (flood || stray_now) begin
+      nbr_in_valid <= 1'b1;
+      nbr_in_side <= make_side(1'b0, 2, 1'b0, 0, 1'b0, 1'b0, 1'b0, 4);
+      nbr_in_data <= 'x;
+      flood_flits += int'(flood);
+      stray_now = 1'b0;
+    end else if (!rst_n) begin
       tx_seg = null;
     end else begin
       if (tx_seg == null) begin
@@ -448,10 +475,14 @@ module tb_lane #(
       mirror[s] = '0;
       gens[s] = 1'b0;
     end
+    // the tail of a chunk cut by the reset keeps coming until the quiet window ends
+    flood = 1'b1;
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     csr_write(LREG_CONFIG, 32'd6);
 
+    // The first segment is first-hop: its synthetic neighbor flit carries the read register of
+    // the reorder window, which nothing has loaded yet
     for (int i = 0; i < 24; i++) begin
       int s;
       int nloc;
@@ -460,7 +491,7 @@ module tb_lane #(
       gens[s] = !gens[s];
       nloc = (i % 7 == 3) ? 0 : $urandom % 200;
       nnbr = (i % 9 == 5) ? 0 : $urandom % 200;
-      add_segment(new_segment(s, gens[s], nloc, nnbr, i % 11 == 4));
+      add_segment(new_segment(s, gens[s], nloc, nnbr, i % 11 == 0));
     end
 
     start = cycle;
@@ -570,6 +601,81 @@ module tb_lane #(
                  mirror[LREG_SEG_DONE] - done_before,
                  mirror[LREG_NBR_DROPS] + mirror[LREG_LOC_DROPS] - drops_before,
                  mirror[LREG_SEG_ERRORS]);
+        errors++;
+      end
+    end
+
+    // Link error: a stray flit after traffic, then one just after a flush's quiet window, each
+    // until a flush; flits from the flush to the end of the window are dropped silently
+    begin
+      int drops_before;
+      int waited;
+      stray_now = 1'b1;
+      repeat (40) @(negedge clk);
+      if (mirror[LREG_STATUS][0] != 1'b1) begin
+        $display("ERROR: no link error after a stray neighbor flit");
+        errors++;
+      end
+      drops_before = mirror[LREG_NBR_DROPS];
+      since_reset = -1;
+      flood_flits = 0;
+      fork
+        csr_write(LREG_COMMAND, 32'h1);
+        begin
+          @(negedge clk);
+          @(negedge clk);
+          flood = 1'b1;
+        end
+      join
+      waited = 0;
+      while (flood && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      stray_now = 1'b0;
+      repeat (40) @(negedge clk);
+      // bist_done stays from the BIST run above
+      if (mirror[LREG_STATUS][0] || mirror[LREG_NBR_DROPS] != drops_before || flood_flits < QUIET_WINDOW) begin
+        $display("ERROR: flits in the quiet window after a flush: status %h, drops %0d (was %0d), %0d flits",
+                 mirror[LREG_STATUS], mirror[LREG_NBR_DROPS], drops_before, flood_flits);
+        errors++;
+      end
+      since_reset = -1;
+      fork
+        csr_write(LREG_COMMAND, 32'h1);
+        begin
+          @(negedge clk);
+          @(negedge clk);
+          stray_after = 1'b1;
+          flood = 1'b1;
+        end
+      join
+      while (flood || stray_now) begin
+        @(negedge clk);
+      end
+      repeat (40) @(negedge clk);
+      if (mirror[LREG_STATUS][0] != 1'b1) begin
+        $display("ERROR: no link error after a stray flit just after the quiet window");
+        errors++;
+      end
+      csr_write(LREG_COMMAND, 32'h1);
+      repeat (60) @(negedge clk);
+      if (mirror[LREG_STATUS][0] || mirror[LREG_STATUS][9:5] != 0) begin
+        $display("ERROR: status %h after the flush", mirror[LREG_STATUS]);
+        errors++;
+      end
+
+      // the lane carries on after the flush
+      for (int i = 0; i < 2; i++) begin
+        gens[9 + i] = !gens[9 + i];
+        add_segment(new_segment(9 + i, gens[9 + i], 60, 60, 1'b0));
+      end
+      start = cycle;
+      while (order_q.size() != 0 && cycle - start < 20000) begin
+        @(negedge clk);
+      end
+      if (order_q.size() != 0) begin
+        $display("ERROR: %0d segments left after the link error", order_q.size());
         errors++;
       end
     end

@@ -1,10 +1,11 @@
 #!/bin/sh
 # Builds and runs the merge datapath unit tests in Verilator, the datapath at
-# MERGE_WIDTH 4 and 2. Usage: run.sh [seed]; the build goes to build/unit_merge.
+# MERGE_WIDTH 4 and 2. Usage: run.sh [seed]; the build goes to build/unit_merge, or to
+# BUILD_DIR if set.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out="$root/build/unit_merge"
+out=${BUILD_DIR:-$root/build/unit_merge}
 seed=${1:-1}
 mkdir -p "$out"
 rtl="$root/rtl/sre_pkg.sv $root/rtl/sre_fp32_add.sv $root/rtl/sre_merge.sv $root/rtl/sre_merge_add.sv $root/rtl/sre_out_pack.sv"
@@ -30,5 +31,6 @@ done
 "$out/obj_tb_fp32_add/tb_fp32_add" +seed=$seed
 for width in 4 2; do
   "$out/obj_tb_merge_path_w$width/tb_merge_path" +seed=$seed +mode=random
+  "$out/obj_tb_merge_path_w$width/tb_merge_path" +seed=$seed +mode=cut
   "$out/obj_tb_merge_path_w$width/tb_merge_path" +seed=$seed +mode=rate
 done

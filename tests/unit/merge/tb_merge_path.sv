@@ -3,6 +3,9 @@
 // +mode=random: random gaps on both memory sides and at the egress, errored,
 // first-hop and empty segments, and one flush in mid-traffic.
 // +mode=rate: no gaps, egress always credited; prints the pairs retired per cycle.
+// +mode=cut: as random, but every segment has one stream cut by an err flit.
+// The pairs that an errored segment sends before its err flit must be the
+// leading pairs of the merge of its whole streams.
 module tb_merge_path #(
   parameter int MERGE_WIDTH = 4
 );
@@ -73,6 +76,7 @@ module tb_merge_path #(
 
   // Test settings
   bit rate_mode;
+  bit cut_mode;
   int segments;
   int max_pairs;
   int gap_percent;
@@ -103,6 +107,7 @@ module tb_merge_path #(
   function automatic void add_stream(int s, pair_list_t pairs, logic [3:0] seg, logic gen, bit first_hop, int cut);
     int flits = (pairs.size() + 3) / 4;
     if (flits == 0) flits = 1;
+    // only whole flits come before a cut, as a short flit is always a stream's last
     if (cut >= 0 && cut < flits) flits = cut;
     for (int f = 0; f < flits; f++) begin
       flit_rec_t rec;
@@ -176,14 +181,14 @@ module tb_merge_path #(
     end else begin
       shape = shape_t'($urandom_range(SHAPE_COUNT - 1));
       make_streams(shape, (index % 3 == 0) ? 7 : max_pairs, loc, nbr);
-      pick = $urandom_range(99);
+      pick = cut_mode ? 5 + $urandom_range(7) : $urandom_range(99);
       if (pick < 5) begin
         nbr = {};
         first_hop = 1;
       end else if (pick < 9) begin
-        cut_loc = $urandom_range((loc.size() + 3) / 4);
+        cut_loc = $urandom_range(loc.size() / 4);
       end else if (pick < 13) begin
-        cut_nbr = $urandom_range((nbr.size() + 3) / 4);
+        cut_nbr = $urandom_range(nbr.size() / 4);
       end
     end
 
@@ -306,6 +311,18 @@ module tb_merge_path #(
           want_last = side.eos;
           if (side.eos && (!side.err || side.pairs != 0 || !side.eop)) fail("bad err close flit");
           if (!side.eos && (side.err || side.pairs != 4)) fail("bad flit of an errored segment");
+          for (int i = 0; i < 4 && !side.eos; i++) begin
+            pair_t p;
+            if (pair_pos + i >= exp.pairs.size()) begin
+              fail($sformatf("seg %0d pair %0d beyond the %0d of the whole streams", exp.seg, pair_pos + i,
+                             exp.pairs.size()));
+              break;
+            end
+            p = exp.pairs[pair_pos + i];
+            if (out_data[64*i +: 64] != {p.value, p.key})
+              fail($sformatf("seg %0d (errored) pair %0d: got key %08h value %08h, want %08h %08h", exp.seg,
+                             pair_pos + i, out_data[64*i +: 32], out_data[64*i+32 +: 32], p.key, p.value));
+          end
         end else begin
           want_last = left <= 4;
           want_pairs = want_last ? left : 4;
@@ -363,6 +380,7 @@ module tb_merge_path #(
     if (!$value$plusargs("mode=%s", mode)) mode = "random";
     void'($urandom(seed));
     rate_mode = mode == "rate";
+    cut_mode = mode == "cut";
     segments = rate_mode ? 120 : 300;
     max_pairs = 64;
     gap_percent = rate_mode ? 0 : 30;

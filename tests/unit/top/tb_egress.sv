@@ -2,8 +2,9 @@
 // the credit loop, chunk-atomic round-robin arbitration, next-hop changes under traffic, and
 // no path from egr_grant to the port outputs.
 
-// Result source of one lane: sends while it holds a credit, counted in a register as the
-// lane's output packer does, and at most one flit every GAP cycles
+// Result source of one lane, with the lane's own credit loop: the credit passes an input
+// register, the packer's count register and one pipeline stage before the output register.
+// It sends while it holds a credit and at most one flit every GAP cycles.
 module egress_lane_source
   import sre_pkg::*;
 #(
@@ -27,6 +28,10 @@ module egress_lane_source
   int left;
   int wait_cycles;
   logic go;
+  logic credit_q;
+  logic stage_valid;
+  logic [DATA_W-1:0] stage_data;
+  logic [SIDE_W-1:0] stage_side;
 
   // a chunk once started is finished, since its port stays locked to it
   assign go = (enable || left != 0) && credits > 0 && wait_cycles == 0;
@@ -36,31 +41,39 @@ module egress_lane_source
       credits <= 0;
       seq <= 0;
       left <= 0;
+      credit_q <= 1'b0;
+      stage_valid <= 1'b0;
       valid <= 1'b0;
       sent <= 0;
       stalls <= 0;
       wait_cycles <= 0;
     end else begin
       stalls <= stalls + int'((enable || left != 0) && wait_cycles == 0 && credits == 0);
-      valid <= 1'b0;
+      stage_valid <= 1'b0;
       wait_cycles <= go ? GAP - 1 : (wait_cycles != 0) ? wait_cycles - 1 : 0;
       if (go) begin
         int length;
         int remaining;
         length = short_chunks ? 1 + int'($urandom_range(0, 5)) : 16;
         remaining = (left == 0) ? length : left;
-        valid <= 1'b1;
-        data <= '0;
-        data[31:0] <= seq;
-        data[34:32] <= 3'(LANE);
-        side <= '0;
-        side[SIDE_SOP] <= left == 0;
-        side[SIDE_EOP] <= remaining == 1;
+        stage_valid <= 1'b1;
+        stage_data <= '0;
+        stage_data[31:0] <= seq;
+        stage_data[34:32] <= 3'(LANE);
+        stage_side <= '0;
+        stage_side[SIDE_SOP] <= left == 0;
+        stage_side[SIDE_EOP] <= remaining == 1;
         left <= remaining - 1;
         seq <= seq + 1;
         sent <= sent + 1;
       end
-      credits <= credits + int'(credit) - int'(go);
+      valid <= stage_valid;
+      if (stage_valid) begin
+        data <= stage_data;
+        side <= stage_side;
+      end
+      credit_q <= credit;
+      credits <= credits + int'(credit_q) - int'(go);
     end
   end
 
@@ -79,6 +92,9 @@ module tb_egress;
   // where a lane may send a flit on every cycle; sets 1 and 3 are one entry short on every lane
   // and must fall below the peak rate.
   localparam int SETS = 4;
+  // Credit loop of the source above through the crossbar, in cycles, near and far lanes
+  localparam int SOURCE_NEAR_LOOP = 7;
+  localparam int SOURCE_FAR_LOOP = 9;
   localparam int WIDTH [SETS] = '{LANE_MERGE_WIDTH, LANE_MERGE_WIDTH, 4, 4};
   localparam bit SHORT [SETS] = '{1'b0, 1'b1, 1'b0, 1'b1};
 
@@ -89,6 +105,7 @@ module tb_egress;
   logic [LANES*SIDE_W-1:0] lane_side [SETS];
   logic [LANES-1:0]        lane_credit [SETS];
   logic [LANES-1:0]        credits_home [SETS];
+  logic [LANES-1:0]        repeater_busy [SETS];
   int                      sent [SETS][LANES];
   int                      stalls [SETS][LANES];
   logic                    hop_load;
@@ -118,30 +135,55 @@ module tb_egress;
       );
     end
 
-    // A short set is sized for loops one send interval shorter, one entry less per FIFO.
-    localparam int CUT = SHORT[s] ? PAIRS_PER_FLIT / WIDTH[s] : 0;
+    // Full sets keep the crossbar's own loop counts. A short set is sized for loops one send
+    // interval shorter than the source's, one entry less per FIFO.
+    if (SHORT[s]) begin : g_short
+      localparam int CUT = PAIRS_PER_FLIT / WIDTH[s];
 
-    sre_egress #(
-      .MERGE_WIDTH(WIDTH[s]),
-      .NEAR_LOOP  (4 - CUT),
-      .FAR_LOOP   (6 - CUT)
-    ) u_dut (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .accept      ('1),
-      .lane_valid  (lane_valid[s]),
-      .lane_data   (lane_data[s]),
-      .lane_side   (lane_side[s]),
-      .lane_credit (lane_credit[s]),
-      .credits_home(credits_home[s]),
-      .hop_load    (hop_load),
-      .hop_value   (hop_value),
-      .egr_valid   (egr_valid[s]),
-      .egr_data    (egr_data[s]),
-      .egr_side    (egr_side[s]),
-      .egr_lane    (egr_lane[s]),
-      .egr_grant   (egr_grant)
-    );
+      sre_egress #(
+        .MERGE_WIDTH(WIDTH[s]),
+        .NEAR_LOOP  (SOURCE_NEAR_LOOP - CUT),
+        .FAR_LOOP   (SOURCE_FAR_LOOP - CUT)
+      ) u_dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .accept       ('1),
+        .lane_valid   (lane_valid[s]),
+        .lane_data    (lane_data[s]),
+        .lane_side    (lane_side[s]),
+        .lane_credit  (lane_credit[s]),
+        .credits_home (credits_home[s]),
+        .repeater_busy(repeater_busy[s]),
+        .hop_load     (hop_load),
+        .hop_value    (hop_value),
+        .egr_valid    (egr_valid[s]),
+        .egr_data     (egr_data[s]),
+        .egr_side     (egr_side[s]),
+        .egr_lane     (egr_lane[s]),
+        .egr_grant    (egr_grant)
+      );
+    end else begin : g_full
+      sre_egress #(
+        .MERGE_WIDTH(WIDTH[s])
+      ) u_dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .accept       ('1),
+        .lane_valid   (lane_valid[s]),
+        .lane_data    (lane_data[s]),
+        .lane_side    (lane_side[s]),
+        .lane_credit  (lane_credit[s]),
+        .credits_home (credits_home[s]),
+        .repeater_busy(repeater_busy[s]),
+        .hop_load     (hop_load),
+        .hop_value    (hop_value),
+        .egr_valid    (egr_valid[s]),
+        .egr_data     (egr_data[s]),
+        .egr_side     (egr_side[s]),
+        .egr_lane     (egr_lane[s]),
+        .egr_grant    (egr_grant)
+      );
+    end
   end
 
   // Scoreboard on the first crossbar
@@ -256,7 +298,7 @@ module tb_egress;
       total_sent += sent[0][l];
       total_received += received[l];
     end
-    if (credits_home[0] !== '1) begin
+    if (credits_home[0] !== '1 || repeater_busy[0] !== '0) begin
       $error("%s: credits not home after drain (%b)", phase, credits_home[0]);
       errors++;
     end

@@ -2,7 +2,9 @@
 // and register block run around two behavioural lane models (lane 0 without and lane 3 with a
 // neighbor repeater stage). Covered: lanes stop when quiet, a single neighbor or local flit or
 // a register write wakes a stopped lane, a lane with egress credits outstanding is not
-// stopped and loses no credit, and nothing is sent into a lane whose clock will not tick.
+// stopped and loses no credit, nothing is sent into a lane whose clock will not tick, and a
+// flit that arrives in any cycle of a lane's drain, from the one in which the stages'
+// quiet flags are registered on, is delivered.
 
 // Lane model at the lane ports: neighbor flits are forwarded to the egress under its
 // credits (counted in a register), local chunks hold a staging place for ten cycles, and
@@ -135,11 +137,13 @@ module tb_power;
   logic [LANES-1:0]        accept;
   logic [LANES-1:0]        power_enable;
   logic [LANES-1:0]        pwr_busy;
-  logic [LANES-1:0]        nbr_empty;
-  logic [LANES-1:0]        loc_empty;
+  logic [LANES-1:0]        nbr_busy;
+  logic [LANES-1:0]        nbr_repeater_busy;
+  logic [LANES-1:0]        loc_busy;
   logic [LANES-1:0]        nbr_pending;
   logic [LANES-1:0]        loc_pending;
   logic [LANES-1:0]        credits_home;
+  logic [LANES-1:0]        egress_busy;
   logic [LANES-1:0]        write_busy;
 
   logic [LANES-1:0]        nbr_in_valid;
@@ -213,7 +217,8 @@ module tb_power;
       .lane_credit_seg  (4'd0),
       .lane_credit_gen  (1'b0),
       .lane_credit_seq  ('0),
-      .empty            (nbr_empty[l])
+      .busy             (nbr_busy[l]),
+      .repeater_busy    (nbr_repeater_busy[l])
     );
 
     sre_loc_stage u_loc (
@@ -229,7 +234,7 @@ module tb_power;
       .lane_data  (),
       .lane_side  (lane_loc_side[l]),
       .lane_credit(lane_loc_credit[l]),
-      .empty      (loc_empty[l])
+      .busy       (loc_busy[l])
     );
 
     if (l == 0 || l == 3) begin : g_model
@@ -268,21 +273,22 @@ module tb_power;
   end
 
   sre_egress u_egress (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .accept      (accept),
-    .lane_valid  (lane_out_valid),
-    .lane_data   (lane_out_data),
-    .lane_side   (lane_out_side),
-    .lane_credit (lane_out_credit),
-    .credits_home(credits_home),
-    .hop_load    (hop_load),
-    .hop_value   (next_hop),
-    .egr_valid   (egr_valid),
-    .egr_data    (egr_data),
-    .egr_side    (egr_side),
-    .egr_lane    (egr_lane),
-    .egr_grant   (egr_grant)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .accept       (accept),
+    .lane_valid   (lane_out_valid),
+    .lane_data    (lane_out_data),
+    .lane_side    (lane_out_side),
+    .lane_credit  (lane_out_credit),
+    .credits_home (credits_home),
+    .repeater_busy(egress_busy),
+    .hop_load     (hop_load),
+    .hop_value    (next_hop),
+    .egr_valid    (egr_valid),
+    .egr_data     (egr_data),
+    .egr_side     (egr_side),
+    .egr_lane     (egr_lane),
+    .egr_grant    (egr_grant)
   );
 
   sre_csr u_csr (
@@ -309,19 +315,23 @@ module tb_power;
   );
 
   sre_power_ctrl u_power (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .core_rst_n  (rst_n),
-    .scan_en     (1'b0),
-    .power_enable(power_enable),
-    .pwr_busy    (pwr_busy),
-    .stages_empty(nbr_empty & loc_empty),
-    .credits_home(credits_home),
-    .write_busy  (write_busy),
-    .flit_pending(nbr_pending | loc_pending),
-    .lane_clk    (lane_clk),
-    .running     (running),
-    .accept      (accept)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .core_rst_n       (rst_n),
+    .scan_en          (1'b0),
+    .power_enable     (power_enable),
+    .lane_busy        (pwr_busy),
+    .nbr_busy         (nbr_busy),
+    .nbr_repeater_busy(nbr_repeater_busy),
+    .nbr_pending      (nbr_pending),
+    .loc_busy         (loc_busy),
+    .loc_pending      (loc_pending),
+    .credits_home     (credits_home),
+    .egress_busy      (egress_busy),
+    .write_busy       (write_busy),
+    .lane_clk         (lane_clk),
+    .running          (running),
+    .accept           (accept)
   );
 
   // Nothing may sit at a lane input in a cycle after which the lane's clock does not tick.
@@ -340,7 +350,8 @@ module tb_power;
   always @(negedge clk) begin
     if (rst_n && $isunknown({nbr_in_ready, nbr_credit_valid, loc_in_ready, egr_valid, running, accept,
                              lane_nbr_valid, lane_loc_valid, lane_out_credit, lane_wr_valid,
-                             credits_home, write_busy, access_done})) begin
+                             credits_home, egress_busy, nbr_busy, nbr_repeater_busy, loc_busy,
+                             write_busy, access_done})) begin
       $error("a handshake or status signal is unknown after reset");
       errors++;
     end
@@ -393,6 +404,82 @@ module tb_power;
     @(negedge clk);
     access_valid = 1'b0;
     do @(posedge clk); while (!access_done);
+  endtask
+
+  // The stages' quiet flags as registered at their sources, before the controller's copies
+  function automatic bit flags_quiet(input int lane);
+    return !nbr_busy[lane] && !nbr_repeater_busy[lane] && !loc_busy[lane] && credits_home[lane] &&
+           !egress_busy[lane] && !write_busy[lane] && !pwr_busy[lane];
+  endfunction
+
+  // A second flit offered in each cycle after a first one has woken the lane, through the
+  // cycle in which the quiet flags are registered and the whole drain. Both must arrive and
+  // the lane must stop again.
+  task automatic drain_sweep(input int lane, input bit local_flit);
+    int flag_hits;
+    int drain_hits;
+    flag_hits = 0;
+    drain_hits = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      int nbr_before;
+      int loc_before;
+      int port_before;
+      bit quiet_before;
+      bit quiet_now;
+      expect_stopped(lane, 100, "before a drain step");
+      nbr_before = nbr_flits[lane];
+      loc_before = loc_flits[lane];
+      port_before = port_flits[lane];
+      if (local_flit) begin
+        send_loc(lane);
+      end else begin
+        send_nbr(lane, 1);
+      end
+      quiet_now = flags_quiet(lane);
+      for (int k = 0; k <= offset; k++) begin
+        @(negedge clk);
+        quiet_before = quiet_now;
+        quiet_now = flags_quiet(lane);
+      end
+      flag_hits += int'(quiet_now && !quiet_before);
+      drain_hits += int'(running[lane] && !accept[lane]);
+      if (local_flit) begin
+        loc_in_valid[lane] = 1'b1;
+        loc_in_side[lane] = '0;
+        loc_in_side[lane][SIDE_SOP] = 1'b1;
+        loc_in_side[lane][SIDE_EOP] = 1'b1;
+        do @(posedge clk); while (!loc_in_ready[lane]);
+        @(negedge clk);
+        loc_in_valid[lane] = 1'b0;
+      end else begin
+        nbr_in_valid[lane] = 1'b1;
+        nbr_in_data[lane] = DATA_W'(offset);
+        nbr_in_side[lane] = '0;
+        nbr_in_side[lane][SIDE_SOP] = 1'b1;
+        nbr_in_side[lane][SIDE_EOP] = 1'b1;
+        do @(posedge clk); while (!nbr_in_ready[lane]);
+        @(negedge clk);
+        nbr_in_valid[lane] = 1'b0;
+      end
+      expect_stopped(lane, 120, "after a flit in the drain");
+      if (local_flit && loc_flits[lane] != loc_before + 2) begin
+        $error("lane %0d, offset %0d: %0d of 2 local flits delivered", lane, offset,
+               loc_flits[lane] - loc_before);
+        errors++;
+      end
+      if (!local_flit && (nbr_flits[lane] != nbr_before + 2 || port_flits[lane] != port_before + 2)) begin
+        $error("lane %0d, offset %0d: lane got %0d and port sent %0d of 2 neighbor flits", lane,
+               offset, nbr_flits[lane] - nbr_before, port_flits[lane] - port_before);
+        errors++;
+      end
+    end
+    if (flag_hits == 0 || drain_hits == 0) begin
+      $error("lane %0d drain sweep: %0d flits offered as the quiet flags were registered, %0d in the drain",
+             lane, flag_hits, drain_hits);
+      errors++;
+    end
+    $display("lane %0d %s drain sweep: %0d offers as the quiet flags were registered, %0d in the drain",
+             lane, local_flit ? "local" : "neighbor", flag_hits, drain_hits);
   endtask
 
   task automatic expect_stopped(input int lane, input int limit, input string what);
@@ -503,6 +590,18 @@ module tb_power;
       errors++;
     end
 
+    // Flits arriving while the lane drains
+    foreach (MODELED[m]) begin
+      drain_sweep(MODELED[m], 1'b0);
+      drain_sweep(MODELED[m], 1'b1);
+    end
+    foreach (MODELED[m]) begin
+      if (credits[MODELED[m]] != (MODELED[m] == 0 ? u_egress.FAR_DEPTH : u_egress.NEAR_DEPTH)) begin
+        $error("lane %0d holds %0d egress credits after the drain sweeps", MODELED[m], credits[MODELED[m]]);
+        errors++;
+      end
+    end
+
     // A lane that may not stop wakes and keeps running
     register_write(REG_POWER_ENABLE, 32'hFE);
     repeat (10) @(posedge clk);
@@ -529,7 +628,7 @@ module tb_power;
   endfunction
 
   initial begin
-    #100000;
+    #200000;
     $error("time-out");
     $finish;
   end
