@@ -175,6 +175,35 @@ A released slot's credit is in the output register two cycles after the
 slot's last read (cycles r and r+1). With the repeater stage and the
 west-edge output register it reaches the pins within the six-cycle bound.
 
+Where the RTL differs from the models
+-------------------------------------
+
+The lane RTL settled four points differently from the models. The interface
+specification follows the RTL. None of these variants was model-checked; each is
+covered by the lane's unit tests (``tests/unit/control``) and the top bench only.
+
+1. An errored segment is granted one chunk further for each dropped or
+   discarded chunk, instead of a single grant of sequence 4095. The neighbor
+   always holds one more credit than it has used, so it can finish its stream,
+   one chunk in flight at a time.
+2. Chunks of one segment are accepted in any order within the granted window,
+   since each reservation way is indexed by sequence. The models send them in
+   order, which the RTL also accepts.
+3. The tracker reads, checks and writes an entry in one cycle after the
+   ingress register, so back-to-back headers of one segment (case D) need no
+   bypass. The credit unit still reads through that write.
+4. The quiet window runs from the end of the reset or flush until 32 cycles
+   after the credit reset leaves the lane, and a flit without ``sop`` after the
+   window puts the lane in link error.
+
+The tracker's unit test also found a case that the models leave out: when a
+use of a segment number in between is a first-hop segment at this lane, the
+neighbor sees two consecutive streams on that number with the same generation,
+and a grant sent before the lane saw the first stream's ``eos`` can reach the
+neighbor after it and be applied to the next stream. The interface
+specification therefore has the neighbor ignore grants for a number during 24
+cycles after it sends that number's ``eos``.
+
 Bench cases from the counterexamples
 ------------------------------------
 
