@@ -51,7 +51,17 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=two_lanes",
+      "+test=idle",
+      "+test=errors +seed=7",
+      "+test=streams +seed=5",
+      "+test=streams +seed=17",
+      "+test=power +seed=7",
+      "+test=resets +seed=11",
+      "+test=regport_bist +seed=2",
+      "+test=crossbar +seed=13",
+      "+test=crossbar +seed=29"
     ],
     "timescale": "1ns/1ps"
   },
