@@ -329,8 +329,10 @@ The lane cuts its result stream into chunks of 64 pairs (16 flits) with its own 
 the segment's ``seg`` and ``gen``, ``seq`` from 0, ``first_hop`` 0. The last flit carries
 ``eop``, ``eos`` and its ``pairs``. When both input streams are empty the lane sends an
 empty stream. Equal keys, one from each stream, leave as one pair whose value is the FP32
-sum, rounded to nearest even, subnormals kept (no flush to zero). A NaN input gives the
-quiet NaN 0x7FC00000; infinities follow IEEE 754 (+inf plus -inf gives 0x7FC00000).
+sum, rounded to nearest even, subnormals kept (no flush to zero). A sum with a NaN
+input gives the quiet NaN 0x7FC00000; infinities follow IEEE 754 (+inf plus -inf gives
+0x7FC00000), and x plus -x gives +0. A pair whose key is in only one stream leaves with
+its value unchanged, bit for bit, a NaN included.
 
 Errors
 ------
@@ -348,16 +350,17 @@ later chunk of it without using a slot, grants one chunk further for each droppe
 discarded chunk so that the neighbor can always finish its stream, and keeps the
 segment's entry until the neighbor stream's ``eos`` has arrived, in a kept or a dropped
 chunk. A chunk whose segment is not open, or is open with the other generation, changes
-no segment. The merge discards what is left of the segment's two
-streams, and the lane closes it downstream: if a result chunk of the segment is under
+no segment. Chunks that an errored segment discards on arrival are not counted. The
+merge discards what is left of the segment's two streams, and the lane closes it
+downstream: if a result chunk of the segment is under
 way it ends with a flit with ``eop``, ``eos``, ``err`` and ``pairs`` = 0, otherwise the
 lane sends a one-flit stream with ``sop``, ``eop``, ``eos``, ``err`` and ``pairs`` = 0.
 Later segments go on. A stream that arrives with ``err`` on its last flit (a segment
 abandoned upstream) is closed downstream the same way.
 
 A neighbor flit without ``sop`` outside a chunk cannot be attributed to a segment. The
-lane then enters the link-error state: it drops every neighbor flit and grants nothing
-until software writes ``COMMAND.flush``.
+lane counts it once in ``NBR_DROPS`` and enters the link-error state: it drops every
+neighbor flit and grants nothing until software writes ``COMMAND.flush``.
 
 A local chunk whose first flit has a sequence other than the next one of its segment,
 or ``pairs`` above 4, or that is longer than 16 flits, is dropped and counted in
@@ -367,9 +370,12 @@ outside a chunk is dropped and counted.
 Flush
 -----
 
-``COMMAND.flush`` abandons every open segment without output, frees every slot, empties
+``COMMAND.flush`` abandons every open segment, frees every slot, empties
 the staging memory (returning its places to the local link), clears the link-error state
-and sends a credit reset to the neighbor. Configuration and counters are kept.
+and sends a credit reset to the neighbor. Configuration and counters are kept. The only
+output that a flush makes is the end of a result chunk under way, which leaves as one
+flit with ``eop``, ``eos``, ``err`` and ``pairs`` = 0, so that the switch port that
+carries it is not held; a flush between chunks sends nothing.
 
 BIST
 ----

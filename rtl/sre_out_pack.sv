@@ -3,7 +3,9 @@
 // Each result flit gets the next hop's sideband: a chunk header on its first
 // flit, eop on the sixteenth flit or the segment's last, and eos, err and the
 // pair count on the last. A flit is sent only with an egress credit in hand;
-// when the count will be 0 next cycle, hold freezes the merge pipeline.
+// when the count will be 0 next cycle, hold freezes the merge pipeline. A flush
+// that cuts a chunk under way ends it with one {eop, eos, err, pairs 0} flit,
+// sent as soon as a credit is in hand, so the switch port is not left locked.
 module sre_out_pack
   import sre_pkg::*;
 #(
@@ -69,34 +71,62 @@ module sre_out_pack
     end
   end
 
-  // Port register
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      out_valid <= 1'b0;
-      seg_closed <= 1'b0;
-      seg_closed_err <= 1'b0;
-    end else begin
-      out_valid <= sum_valid;
-      seg_closed <= sum_valid && sum_last;
-      seg_closed_err <= sum_valid && sum_last && sum_err;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      out_data <= sum_data;
-      out_side <= side;
-    end
-  end
-
   // Egress credits; the flush leaves the count alone because the egress
   // buffer in the top keeps its flits.
   logic [CREDIT_W-1:0] credits;
   logic [CREDIT_W-1:0] credits_next;
   logic                sent;
 
-  assign sent = sum_valid && !flush;
+  // Close of a chunk cut by a flush. While it waits for a credit the count is
+  // 0, so hold keeps the pipeline from offering a flit ahead of it.
+  logic  close_pending;
+  logic  close_due;
+  logic  close_send;
+  side_t close_side;
+
+  assign close_due = close_pending || (flush && (flit_index != '0));
+  assign close_send = close_due && ((credits != '0) || out_credit);
+
+  always_comb begin
+    close_side = '0;
+    close_side.eop = 1'b1;
+    close_side.eos = 1'b1;
+    close_side.err = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_pending <= 1'b0;
+    end else begin
+      close_pending <= close_due && !close_send;
+    end
+  end
+
+  assign sent = (sum_valid && !flush) || close_send;
   assign credits_next = credits + CREDIT_W'(out_credit) - CREDIT_W'(sent);
+
+  // Port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      seg_closed <= 1'b0;
+      seg_closed_err <= 1'b0;
+    end else begin
+      out_valid <= sent;
+      seg_closed <= sum_valid && sum_last && !flush;
+      seg_closed_err <= sum_valid && sum_last && sum_err && !flush;
+    end
+  end
+
+  // The close flit keeps the last data, which no receiver reads at pairs 0
+  always_ff @(posedge clk) begin
+    if (close_send) begin
+      out_side <= close_side;
+    end else if (sum_valid) begin
+      out_data <= sum_data;
+      out_side <= side;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,12 +142,13 @@ module sre_out_pack
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= merge_busy || add_busy || sum_valid || (flit_index != '0) || (seq != '0);
+      busy <= merge_busy || add_busy || sum_valid || close_due || (flit_index != '0) || (seq != '0);
     end
   end
 
 `ifndef SYNTHESIS
   credit_in_hand: assert property (@(posedge clk) disable iff (!rst_n) !(sum_valid && credits == '0));
+  close_first: assert property (@(posedge clk) disable iff (!rst_n) !(sum_valid && close_pending));
 `endif
 
 endmodule

@@ -33,4 +33,5 @@ for width in 4 2; do
   "$out/obj_tb_merge_path_w$width/tb_merge_path" +seed=$seed +mode=random
   "$out/obj_tb_merge_path_w$width/tb_merge_path" +seed=$seed +mode=cut
   "$out/obj_tb_merge_path_w$width/tb_merge_path" +seed=$seed +mode=rate
+  "$out/obj_tb_merge_path_w$width/tb_merge_path" +seed=$seed +mode=flush
 done

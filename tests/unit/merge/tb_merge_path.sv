@@ -4,6 +4,8 @@
 // first-hop and empty segments, and one flush in mid-traffic.
 // +mode=rate: no gaps, egress always credited; prints the pairs retired per cycle.
 // +mode=cut: as random, but every segment has one stream cut by an err flit.
+// +mode=flush: long results and many flushes, some with the egress starved; a chunk
+// cut by a flush must end with one {eop, eos, err, pairs 0} flit and nothing more.
 // The pairs that an errored segment sends before its err flit must be the
 // leading pairs of the merge of its whole streams.
 module tb_merge_path #(
@@ -77,6 +79,8 @@ module tb_merge_path #(
   // Test settings
   bit rate_mode;
   bit cut_mode;
+  bit flush_mode;
+  bit starve = 0;
   int segments;
   int max_pairs;
   int gap_percent;
@@ -254,7 +258,7 @@ module tb_merge_path #(
     end else begin
       if (out_valid) egress_fill++;
       if (egress_fill > egress_places) $fatal(1, "FAIL egress overrun");
-      if (egress_fill > 0 && $urandom_range(99) < drain_percent) begin
+      if (egress_fill > 0 && !starve && $urandom_range(99) < drain_percent) begin
         egress_fill--;
         credits_owed++;
       end
@@ -276,6 +280,12 @@ module tb_merge_path #(
   int      chunk_seq = 0;
   longint  last_out = 0;
   longint  last_in = 0;
+  bit      close_due = 0;
+  int      close_flits = 0;
+  int      flush_mid = 0;
+  int      flush_starved = 0;
+  int      flush_between = 0;
+  int      flush_idle = 0;
 
   task automatic fail(string text);
     errors++;
@@ -285,7 +295,14 @@ module tb_merge_path #(
   always @(posedge clk) begin
     if (rst_n && seg_closed) closed_pulses++;
     if (rst_n && seg_closed_err) closed_err_pulses++;
-    if (rst_n && out_valid) begin
+    if (rst_n && out_valid && close_due) begin
+      side_t side;
+      side = side_t'(out_side);
+      if (side.sop || !side.eop || !side.eos || !side.err || side.pairs != 0)
+        fail($sformatf("flit %h where the close flit of a flushed chunk was due", out_side));
+      close_due = 0;
+      close_flits++;
+    end else if (rst_n && out_valid) begin
       side_t side;
       side = side_t'(out_side);
       flits_seen++;
@@ -349,6 +366,24 @@ module tb_merge_path #(
         end
       end
     end
+
+    // A flush seen at this edge cuts the chunk under way, as the port has sent it
+    if (rst_n && flush) begin
+      if (chunk_flit != 0) begin
+        if (u_pack.credits == '0) flush_starved++;
+        else flush_mid++;
+      end else if (chunk_seq != 0) begin
+        flush_between++;
+      end else begin
+        flush_idle++;
+      end
+      close_due = close_due || (chunk_flit != 0);
+      epoch++;
+      pair_pos = 0;
+      chunk_flit = 0;
+      chunk_seq = 0;
+      while (expected.size() > 0 && expected[0].epoch < epoch) void'(expected.pop_front());
+    end
   end
 
   // Trace of the first cycles with +trace
@@ -371,6 +406,7 @@ module tb_merge_path #(
         && source[0].size() == 0 && source[1].size() == 0 && cycle > last_in + 3 && !in_flush) begin
       fail("busy low while a result is still due");
     end
+    if (rst_n && !busy && !flush && close_due) fail("busy low while a close flit is due");
   end
 
   initial begin
@@ -381,8 +417,9 @@ module tb_merge_path #(
     void'($urandom(seed));
     rate_mode = mode == "rate";
     cut_mode = mode == "cut";
+    flush_mode = mode == "flush";
     segments = rate_mode ? 120 : 300;
-    max_pairs = 64;
+    max_pairs = flush_mode ? 200 : 64;
     gap_percent = rate_mode ? 0 : 30;
     egress_places = rate_mode ? 16 : 6;
     drain_percent = rate_mode ? 100 : 60;
@@ -394,7 +431,38 @@ module tb_merge_path #(
     repeat (4) @(posedge clk);
     rst_n <= 1;
 
-    if (flush_at >= 0) begin
+    if (flush_mode) begin
+      // each round: some traffic, at times a starved egress, then one or two flushes
+      for (int round = 1; round <= 80; round++) begin
+        bit starved;
+        starved = $urandom_range(2) == 0;
+        repeat ($urandom_range(5, 120)) @(posedge clk);
+        if (starved) begin
+          starve = 1;
+          repeat (30) @(posedge clk);
+        end
+        in_flush = 1;
+        flush <= 1;
+        source[0] = {};
+        source[1] = {};
+        @(posedge clk);
+        flush <= 0;
+        if (starved && $urandom_range(1) == 0) begin
+          @(posedge clk);
+          flush <= 1;
+          @(posedge clk);
+          flush <= 0;
+          round++;
+        end
+        for (int i = 0; i < 4; i++) add_segment(round * 4 + i, round);
+        @(posedge clk);
+        in_flush = 0;
+        if (starved) begin
+          repeat ($urandom_range(1, 12)) @(posedge clk);
+          starve = 0;
+        end
+      end
+    end else if (flush_at >= 0) begin
       // flush while the first half is in flight
       repeat (40 * flush_at / 2) @(posedge clk);
       in_flush = 1;
@@ -404,13 +472,7 @@ module tb_merge_path #(
       @(posedge clk);
       flush <= 0;
       for (int i = flush_at; i < segments; i++) add_segment(i, 1);
-      // the flit sampled at this edge left before the flush took effect
       @(posedge clk);
-      epoch = 1;
-      pair_pos = 0;
-      chunk_flit = 0;
-      chunk_seq = 0;
-      while (expected.size() > 0 && expected[0].epoch == 0) void'(expected.pop_front());
       in_flush = 0;
     end
 
@@ -430,8 +492,15 @@ module tb_merge_path #(
     if (busy) fail("busy still set at the end");
     if (closed_pulses != segments_done || closed_err_pulses != segments_err)
       fail($sformatf("seg_closed %0d/%0d, segments %0d/%0d", closed_pulses, closed_err_pulses, segments_done, segments_err));
-    if (segments_done < (flush_at < 0 ? segments : segments - flush_at)) fail("too few segments closed");
+    if (!flush_mode && segments_done < (flush_at < 0 ? segments : segments - flush_at)) fail("too few segments closed");
+    if (close_due) fail("the close flit of a flushed chunk never left");
+    if (flush_mode && (flush_mid == 0 || flush_starved == 0 || flush_between == 0 || flush_idle == 0))
+      fail($sformatf("flush cases not all reached: %0d mid-chunk, %0d starved, %0d between chunks, %0d idle",
+                     flush_mid, flush_starved, flush_between, flush_idle));
     $display("%0d segments closed (%0d with err), %0d flits", segments_done, segments_err, flits_seen);
+    if (flush_at >= 0)
+      $display("flushes: %0d mid-chunk, %0d starved, %0d between chunks, %0d idle; %0d close flits",
+               flush_mid, flush_starved, flush_between, flush_idle, close_flits);
     if (rate_mode) begin
       real rate;
       rate = real'(total_in_pairs) / real'(last_pop - first_pop + 1);
