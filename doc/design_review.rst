@@ -93,8 +93,14 @@ First review
      - ``rst_n`` falling mid-cycle leaves ``nbr_in_ready`` high until the next edge, so a
        flit transfers into logic that is resetting.
      - medium
-     - Handshake outputs are forced low by the raw reset as well as cleared.
-     - ``resets``: each reset asserted mid-cycle with valid high; no transfer in that cycle.
+     - Handshake outputs are forced low by the raw reset as well as cleared. Across a
+       977 um die the raw reset reaches the west, south and east pins in up to about
+       790 ps, so the constraints bound that path to one clock period: a reset that falls
+       just before an edge can still let the transfer at the next edge through. This
+       part stays open.
+     - ``resets``: each reset asserted mid-cycle with valid high; no transfer in that
+       cycle (RTL, zero delay). The placed top meets the one-period bound with 101 ps to
+       spare.
    * - R11
      - Polling lane status over the register port wakes every lane about every 280
        cycles, so no lane clock stops while idle.
@@ -147,3 +153,42 @@ Second review
        timing views carry the insertion delay, which the chip's clock tree absorbs; port
        registers sit within 30 ps of the mean at every corner.
      - Sign-off timing (``sdc``, ``clocks`` and ``slack`` at both corners) of the routed top.
+
+Found during design
+===================
+
+These cases came up in unit tests and the bench after the reviews, and changed the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A segment number whose use in between was a first-hop segment at this lane reaches
+       the neighbor twice in a row with the same generation; a grant sent before the lane
+       saw the first stream's ``eos`` is applied to the second stream and a good segment
+       is put in error.
+     - high
+     - The neighbor ignores grants for a number during 24 cycles after it sends that
+       number's ``eos``; the bench's neighbor model does so.
+     - Tracker unit test (``tests/unit/control``, reuse across a first-hop use); bench
+       ``streams``.
+   * - D2
+     - A flush while a result chunk is under way leaves the switch port that carries it
+       locked, waiting for an ``eop`` that never comes.
+     - high
+     - The packer ends that chunk with one flit carrying ``eop``, ``eos`` and ``err``.
+     - Merge path unit test, flush mode.
+   * - D3
+     - The egress FIFOs, sized for a four-edge loop, held a lane to three flits in seven
+       cycles, 0.86 of its rate.
+     - medium
+     - The loop counts the lane's credit input register, its packer's hold and the
+       east-edge arrival flag (seven and nine edges).
+     - ``workload``: ``lane_pairs_per_cycle`` 1.998 at merge width 2.

@@ -500,14 +500,17 @@ Resets
 ``rst_n`` resets the core: the lanes, the top's stages and registers, and the ``clk``
 side of the register port crossing. ``clk`` must run while it is low. The handshake
 outputs ``nbr_in_ready``, ``loc_in_ready``, ``nbr_credit_valid`` and ``egr_valid`` are forced
-low as soon as ``rst_n`` falls, not at the next edge, so that no transfer is accepted or
-offered while the logic behind it is in reset. Every lane clock runs while ``rst_n`` is
+low by ``rst_n`` itself, through gates that wait for no clock edge, so that no transfer is
+accepted or offered while the logic behind it is in reset. They are low at the pins
+within one ``clk`` period of the fall of ``rst_n`` at its pin; a transfer at the first edge
+after the fall may therefore still happen, and the sender must take such a flit as lost. Every lane clock runs while ``rst_n`` is
 low. After ``rst_n`` rises, ``nbr_in_ready`` and ``loc_in_ready`` rise within 32 cycles,
 each lane sends a credit reset before any grant, and segments open at the reset are lost
 (software restarts them). Its minimum length is 16 cycles of ``clk``.
 
 ``reg_rst_n`` resets the register port front end and its side of the crossing. ``reg_ack``
-is forced low as soon as it falls, and no request is taken until it has ended. An
+is forced low by it the same way, within one ``reg_clk`` period, and no request is taken
+until it has ended. An
 access in flight when it falls is carried out if the core had already taken it, and is
 otherwise lost. Its minimum length is 4 cycles of ``reg_clk``.
 
