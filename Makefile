@@ -2,8 +2,10 @@
 
 include tools/tools.mk
 -include model/model.mk
+include ci.mk
 
 BUILD := build
+PYTHON_EXE ?= python3
 FLOW_DIR := flow
 LEVELS := sre_lane larvikite_sre
 
@@ -12,13 +14,16 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT := LVT RVT SLVT
 VT_TAG = $(patsubst %VT,%,$(1))
-slow_libs = $(foreach vt,$(VT),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(VT),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export PLATFORM_DIR FLOW_DIR
-export SLOW_LIBS := $(slow_libs)
+export SLOW_LIBS := $(call corner_libs,SS)
+export FAST_LIBS := $(call corner_libs,FF)
+export TYPICAL_LIBS := $(call corner_libs,TT)
+# The SRAM has one typical view, which every corner reads
 export MACRO_SLOW_LIBS := $(LIB_DIR)/fakeram7_64x256.lib
 export LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
@@ -53,9 +58,10 @@ define stamp
 endef
 
 .PHONY: FORCE all synth floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-flow-fails clean-build
-FORCE:
 
 all: place
+
+FORCE:
 
 # The top's lane views, floorplan inputs and reports
 include $(FLOW_DIR)/larvikite_sre/top.mk
@@ -103,6 +109,62 @@ place-$(1): $(BUILD)/$(1)/3_place.odb
 equiv-$(1): $(BUILD)/$(1)/equiv.pass
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Lane stages after placement: clock tree, global route, detailed route, fill and the
+# final database, then the GDS, the views for the top and the picture
+LANE := $(BUILD)/sre_lane
+LANE_SDC := constraints/sre_lane.sdc
+LANE_STAGE_INPUTS := $(FLOW_DIR)/sre_lane/setup.tcl $(FLOW_DIR)/sre_lane/settings.tcl $(LANE_SDC) $(FLOW_LIB) $(PNR_HOOKS)
+
+define lane_stage
+$(LANE)/$(2).stamp: $(LANE)/$(1).odb $(FLOW_DIR)/sre_lane/$(2).tcl $(LANE_STAGE_INPUTS) FORCE
+	$$(call stamp,$$^,$$(FAST_LIBS))
+
+$(LANE)/$(3).odb: $(LANE)/$(2).stamp
+	env SDC_FUNC=$(LANE_SDC) $$(call pnr_run,sre_lane,$(2))
+endef
+$(eval $(call lane_stage,3_place,cts,4_cts))
+$(eval $(call lane_stage,4_cts,grt,5_1_grt))
+$(eval $(call lane_stage,5_1_grt,route,5_2_route))
+$(eval $(call lane_stage,5_2_route,final,6_final))
+
+$(LANE)/6_final.def $(LANE)/6_final.v: $(LANE)/6_final.odb
+
+# GDS from the final DEF and the kit's cell layouts; the SRAM has no layout of its own
+GDS_CELLS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+$(LANE)/6_final.gds: $(LANE)/6_final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< \
+		--lef $(LEF_FILES) --gds $(GDS_CELLS) --allow-empty 'fakeram7_.*' --top sre_lane --out $@ \
+		> $(LANE)/gds.log 2>&1 || { tail -20 $(LANE)/gds.log; exit 1; }
+
+# Views for the top, each corner in a session of its own
+LANE_VIEWS_DIR := $(LANE)/views
+LANE_VIEW_CORNERS := slow typical fast
+$(LANE_VIEWS_DIR)/views.stamp: $(LANE)/6_final.odb $(FLOW_DIR)/sre_lane/views.tcl $(LANE_STAGE_INPUTS) FORCE
+	$(call stamp,$^,$(FAST_LIBS) $(TYPICAL_LIBS) $(LANE_VIEW_CORNERS))
+
+$(LANE_VIEWS_DIR)/sre_lane.lef: $(LANE_VIEWS_DIR)/views.stamp
+	@mkdir -p $(LANE_VIEWS_DIR)
+	for corner in $(LANE_VIEW_CORNERS); do \
+		env VIEW_CORNER=$$corner VIEWS=$(LANE_VIEWS_DIR) SDC_FUNC=$(LANE_SDC) $(call pnr_run,sre_lane,views) || exit 1; \
+		mv $(LANE)/views.log $(LANE_VIEWS_DIR)/views_$$corner.log; done
+
+# Picture of the routed lane
+$(LANE)/sre_lane.png: $(LANE)/6_final.def scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit -no_init -no_splash scripts/layout_image.tcl > $(LANE)/image.log 2>&1 \
+		|| { tail -20 $(LANE)/image.log; exit 1; }
+
+.PHONY: cts-sre_lane grt-sre_lane route-sre_lane gds-sre_lane views-sre_lane image-sre_lane signoff-sre_lane
+cts-sre_lane: $(LANE)/4_cts.odb
+grt-sre_lane: $(LANE)/5_1_grt.odb
+route-sre_lane: $(LANE)/6_final.odb
+gds-sre_lane: $(LANE)/6_final.gds
+views-sre_lane: $(LANE_VIEWS_DIR)/sre_lane.lef
+image-sre_lane: $(LANE)/sre_lane.png
+
+# Whole sign-off of the routed lane
+signoff-sre_lane: route-sre_lane gds-sre_lane
+	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane_full -j 8
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))

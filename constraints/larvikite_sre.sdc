@@ -62,26 +62,59 @@ set_input_delay {*}$reg_clock_at -min 0 $reg_inputs
 set_output_delay {*}$reg_clock_at -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_clock_at -min 0 [get_ports {reg_ack reg_rdata*}]
 
-# Test pins, north edge, at 40% of the cycle
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+# Test pins, north edge, at 40% of the cycle of the chain's clock; chain 23 holds the
+# register port's reg_clk flops
+set core_chains {}
+for {set chain 0} {$chain < 23} {incr chain} { lappend core_chains $chain }
+set test_inputs [get_ports [concat scan_en test_mode [lmap chain $core_chains { string cat "scan_in\[$chain\]" }]]]
+set test_outputs [get_ports [lmap chain $core_chains { string cat "scan_out\[$chain\]" }]]
 set_input_delay {*}$clock_at -max [expr {ceil(0.40 * $period)}] $test_inputs
 set_input_delay {*}$clock_at -min 0 $test_inputs
-set_output_delay {*}$clock_at -max [expr {ceil(0.40 * $period)}] [get_ports scan_out*]
-set_output_delay {*}$clock_at -min 0 [get_ports scan_out*]
+set_output_delay {*}$clock_at -max [expr {ceil(0.40 * $period)}] $test_outputs
+set_output_delay {*}$clock_at -min 0 $test_outputs
+set_input_delay {*}$reg_clock_at -max [expr {ceil(0.40 * $reg_period)}] [get_ports {scan_in[23]}]
+set_input_delay {*}$reg_clock_at -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$reg_clock_at -max [expr {ceil(0.40 * $reg_period)}] [get_ports {scan_out[23]}]
+set_output_delay {*}$reg_clock_at -min 0 [get_ports {scan_out[23]}]
 
 # Resets
-# Both resets assert asynchronously: into their synchronizers' set and clear pins, and
-# straight onto the handshake outputs, which fall as soon as the pin does. They get no
-# input delay; each path is bounded by one cycle of its clock, less the output's budget,
-# and takes no hold check, since no clock edge launches it.
-set core_reset_ends [concat [get_pins {u_core_reset_sync.u_stage1/SETN u_core_reset_sync.u_stage2/RESETN}] \
-    [get_ports {nbr_in_ready* loc_in_ready* nbr_credit_valid* egr_valid*}]]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_ends $period
+# Each reset pin takes its clock's port budget, like the data pins beside it. Its
+# assertion is asynchronous: it sets and clears its synchronizer at once, and reaches the
+# handshake outputs through one gate each, from the north pin to every edge of the die.
+# The interface specification asks for those outputs low as soon as the reset falls. We
+# hold each such path to one period of its clock from pin to pin, so an output is low at
+# its pin before the second edge after the fall, the first at which the stages behind it
+# are in reset (the synchronizer asserts at once, each region's copy register takes it at
+# the next edge and the stages at the one after). The timer counts the reset's input delay
+# and the output's budget into the path, so the bound adds both to the period. No clock
+# edge launches an assertion, so none of these paths takes a hold check.
+set reset_in [expr {ceil(0.40 * $period)}]
+set_input_delay {*}$clock_at -max $reset_in [get_ports rst_n]
+set_input_delay {*}$clock_at -min 0 [get_ports rst_n]
+set_input_delay {*}$reg_clock_at -max 2000 [get_ports reg_rst_n]
+set_input_delay {*}$reg_clock_at -min 0 [get_ports reg_rst_n]
+
+set core_sync_pins [get_pins {u_core_reset_sync.u_stage1/SETN u_core_reset_sync.u_stage2/RESETN}]
+set core_reset_ends [concat $core_sync_pins [get_ports {nbr_in_ready* nbr_credit_valid* loc_in_ready* egr_valid*}]]
+# Core reset onto its synchronizer, one period from the pin
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_sync_pins [expr {$period + $reset_in}]
+# Core reset forcing the west handshake outputs low, one period from pin to pin
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {nbr_in_ready* nbr_credit_valid*}] \
+    [expr {$period + $reset_in + 400}]
+# Core reset forcing loc_in_ready low, one period from pin to pin
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports loc_in_ready*] [expr {$period + $reset_in + 355}]
+# Core reset forcing egr_valid low, one period from pin to pin
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports egr_valid*] [expr {$period + $reset_in + 260}]
+# Core reset assertion, launched by no clock edge
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_ends
-set reg_reset_ends [concat [get_pins {u_reg_reset_sync.u_stage1/SETN u_reg_reset_sync.u_stage2/RESETN}] \
-    [get_ports reg_ack]]
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to $reg_reset_ends $reg_period
-set_false_path -hold -from [get_ports reg_rst_n] -to $reg_reset_ends
+
+set reg_sync_pins [get_pins {u_reg_reset_sync.u_stage1/SETN u_reg_reset_sync.u_stage2/RESETN}]
+# Register port reset onto its synchronizer, one period from the pin
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to $reg_sync_pins [expr {$reg_period + 2000}]
+# Register port reset forcing reg_ack low, one period from pin to pin
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] [expr {$reg_period + 2000 + 2000}]
+# Register port reset assertion, launched by no clock edge
+set_false_path -hold -from [get_ports reg_rst_n] -to [concat $reg_sync_pins [get_ports reg_ack]]
 
 # Register port crossing
 # The request and acknowledge cross through two-flop synchronizers, and the held access

@@ -48,16 +48,32 @@ set_output_delay {*}$reg_clock_at -max [expr {0.40 * $reg_period}] $reg_outputs
 set_output_delay {*}$reg_clock_at -min 0 $reg_outputs
 
 # Resets
-# In shift the synchronizers are bypassed, but the resets still reach their set and clear
-# pins and the handshake outputs untimed by any edge; they are bounded by one shift cycle.
-set core_reset_ends [concat [get_pins {u_core_reset_sync.u_stage1/SETN u_core_reset_sync.u_stage2/RESETN}] \
-    [get_ports {nbr_in_ready* loc_in_ready* nbr_credit_valid* egr_valid*}]]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_ends $period
-set_false_path -hold -from [get_ports rst_n] -to $core_reset_ends
-set reg_reset_ends [concat [get_pins {u_reg_reset_sync.u_stage1/SETN u_reg_reset_sync.u_stage2/RESETN}] \
-    [get_ports reg_ack]]
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to $reg_reset_ends $reg_period
-set_false_path -hold -from [get_ports reg_rst_n] -to $reg_reset_ends
+# As in function, each reset takes its clock's budget, and its paths onto the synchronizer
+# and the handshake outputs that it forces low are held to one shift period from pin to
+# pin, with the input delay and the output's budget added, since the timer counts them.
+# In shift the synchronizers are bypassed, so the reset's other paths are timed from its
+# input delay like any data pin.
+set_input_delay {*}$clock_at -max [expr {0.40 * $period}] [get_ports rst_n]
+set_input_delay {*}$clock_at -min 0 [get_ports rst_n]
+set_input_delay {*}$reg_clock_at -max [expr {0.40 * $reg_period}] [get_ports reg_rst_n]
+set_input_delay {*}$reg_clock_at -min 0 [get_ports reg_rst_n]
+
+set core_sync_pins [get_pins {u_core_reset_sync.u_stage1/SETN u_core_reset_sync.u_stage2/RESETN}]
+set core_reset_outputs [get_ports {nbr_in_ready* loc_in_ready* nbr_credit_valid* egr_valid*}]
+# Core reset onto its synchronizer, one period from the pin
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_sync_pins [expr {1.40 * $period}]
+# Core reset forcing the handshake outputs low, one period from pin to pin
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_outputs [expr {1.80 * $period}]
+# Core reset assertion, launched by no clock edge
+set_false_path -hold -from [get_ports rst_n] -to [concat $core_sync_pins $core_reset_outputs]
+
+set reg_sync_pins [get_pins {u_reg_reset_sync.u_stage1/SETN u_reg_reset_sync.u_stage2/RESETN}]
+# Register port reset onto its synchronizer, one period from the pin
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to $reg_sync_pins [expr {1.40 * $reg_period}]
+# Register port reset forcing reg_ack low, one period from pin to pin
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] [expr {1.80 * $reg_period}]
+# Register port reset assertion, launched by no clock edge
+set_false_path -hold -from [get_ports reg_rst_n] -to [concat $reg_sync_pins [get_ports reg_ack]]
 
 # Register port crossing
 # As in function: synchronized request and acknowledge, held fields. Each way is bounded

@@ -92,12 +92,14 @@ spread_pins west $west $horizontal_layers $band_low $band_high
 incr placed [llength $west]
 
 # East: switch egress, ports 0 to 3 below and 7 to 4 above, as the lanes that they serve
-# after reset
+# after reset. The strips along the east lanes' edges hold the egress region off the
+# band's edges, so the pins stay within its height: port registers at the region's top
+# and bottom rows, wired to pins beyond them, crowded its corners.
 set egress_bases {egr_valid egr_data egr_side egr_lane egr_grant}
 set east {}
 foreach index $south_row { lappend east {*}[shares_of $egress_bases $index] }
 foreach index [lreverse $north_row] { lappend east {*}[lreverse [shares_of $egress_bases $index]] }
-spread_pins east $east $horizontal_layers $band_low $band_high
+spread_pins east $east $horizontal_layers [expr {$band_low + $east_pin_inset}] [expr {$band_high - $east_pin_inset}]
 incr placed [llength $east]
 
 # South: local ingress
@@ -119,7 +121,8 @@ foreach index $south_row north_index $north_row {
 # North: clock, resets, register port and test
 # clk stands in the middle of the die, over the channel between the middle lanes, where the
 # clock trunk comes down into the band. The register port lies west of it, the test pins
-# east of it, and each lane's two scan chains over the lane's own scan pins.
+# east of it, and each lane's two scan chains over the lane's own scan pins. The top's own
+# chains start beside the test pins; placement moves them over their flops.
 set north_spacing [expr {$vertical_pin_tracks * $vertical_pitch}]
 set die_middle [expr {[microns $die_width] / 2}]
 set register_port {}

@@ -1,10 +1,11 @@
 # Placement regions for the top's pipeline stages. A register between two far ends costs
 # the same wire anywhere on the way, so the placer left stages where the budgets fail. Each
 # stage's registers get a box at the end of the wire that has the short budget: neighbor
-# inputs at the west edge, a lane's reset register and first egress stage at its pins, the
-# neighbor repeater within the lane port's reach of them, local inputs where the south pins
-# enter the band, the egress at the east end, register port and power controller in the
-# middle. Other logic stays free, but for the egress crossbar's.
+# inputs at the west edge, a lane's reset register at its pins, the neighbor repeater within
+# the lane port's reach of them, the egress repeater halfway to the east edge, local inputs
+# where the south pins enter the band, the egress FIFOs, arbiters and port registers at the
+# east end, register port and power controller in the middle. Each region takes its own
+# reset copy and busy flag by name. Other logic stays free, but for the egress crossbar's.
 # Sourced by floorplan.tcl once lanes and pins stand.
 
 set least_depth [expr {round($least_region_depth * $dbu)}]
@@ -151,7 +152,7 @@ foreach lane [lane_instances] {
     set south [expr {$index in $south_row}]
 
     # Neighbor input and credit output registers at the west edge, level with the lane's pins
-    set members [registers_matching "^g_ingress\\\[$index\\\]\\.u_nbr\\.(in_|ready_q|pending_q|out_)"]
+    set members [registers_matching "^g_ingress\\\[$index\\\]\\.u_nbr\\.(edge_|in_|ready_q|pending_q|out_)"]
     lassign [port_span [shares_of $neighbor_bases $index] y] low high
     set depth [depth_for $members [expr {$high - $low}]]
     make_region west_$index $members [list [$core xMin] $low [expr {[$core xMin] + $depth}] $high]
@@ -175,10 +176,12 @@ foreach lane [lane_instances] {
     make_strip lane_reset_$index $members [expr {$middle - $least_depth / 2}] [expr {$middle + $least_depth / 2}] \
         [expr {$south ? "south" : "north"}]
 
-    # First egress stage of a lane far from the east edge, at the lane's result pins
+    # Egress repeater of a lane far from the east edge, halfway between the lane's result
+    # pins and the east edge, so that the lane's output and the hop to the FIFO share the wire
     if {![catch {registers_matching "^u_egress\\.g_lane\\\[$index\\\]\\.g_far\\."} members]} {
         lassign [lane_span $lane out_*] low high
-        make_strip egress_far_$index $members $low $high [expr {$south ? "south" : "north"}]
+        set shift [expr {([$core xMax] - ($low + $high) / 2) / 2}]
+        make_strip egress_far_$index $members [expr {$low + $shift}] [expr {$high + $shift}] [expr {$south ? "south" : "north"}]
     }
 }
 

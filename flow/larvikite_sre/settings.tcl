@@ -22,6 +22,8 @@ set pin_sides {
 set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers {M7}
 set vertical_pin_tracks 3
+# East pins stay within the egress region, two strip depths inside the band
+set east_pin_inset 16.0
 
 # Placement regions of the pipeline stages
 set stage_density 0.35
@@ -49,10 +51,39 @@ set bump_point_offsets {-6.0 0.0 6.0}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set congestion_adjustment 0.25
+set route_adjustment 0.15
+set route_bottom_layer M2
+set route_top_layer M7
 
 # Placement
 set place_density 0.60
 
+# Density cap at the egress region's north-east and south-east corners during global
+# placement, in percent, over this width and depth inside the region
+set egress_corner_width 45.0
+set egress_corner_depth 30.0
+set egress_corner_density 35
+
 # Scan: the top's own chains, 16 to 22 on clk and 23 on reg_clk
 set scan_enable scan_en
 set scan_chain_clocks {clk {16 17 18 19 20 21 22} reg_clk {23}}
+set scan_row_pitch 10.0
+
+# Clock tree
+# Clock nets are estimated as M5 wires, where they are routed; the platform's default
+# clock wire is almost three times as resistive. Skew is bounded so that every port
+# register stays within 30 ps of the mean arrival that the port budgets count from.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set lane_clock_pin clk
+set scan_enable_fanout 64
+
+# Timing repair after the tree, in ps
+set setup_margin 10
+set hold_margin 10
+
+# Fill: plain fillers of each threshold
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

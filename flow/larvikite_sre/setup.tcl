@@ -6,13 +6,34 @@ source $::env(FLOW_DIR)/larvikite_sre/settings.tcl
 foreach lef [concat $::env(LEF_FILES) $::env(LANE_LEF)] {
     read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS) $::env(LANE_SLOW_LIB)] {
-    read_liberty $lib
+
+# Libraries of the stage's corners, slow alone unless the stage names others; each corner
+# takes the lane's view of that corner
+if {![info exists corners]} { set corners {slow} }
+proc corner_libraries {corner} {
+    set cells [dict get {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} $corner]
+    set lane [dict get {slow LANE_SLOW_LIB fast LANE_FAST_LIB typical LANE_TYPICAL_LIB} $corner]
+    return [concat $::env($cells) $::env(MACRO_SLOW_LIBS) $::env($lane)]
+}
+if {[llength $corners] == 1} {
+    foreach lib [corner_libraries [lindex $corners 0]] {
+        read_liberty $lib
+    }
+} else {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
 
 proc read_constraints {} {
     read_sdc_strict $::env(SDC_FUNC)
@@ -53,4 +74,23 @@ proc track_pattern {layer_name} {
         lassign [$grid getGridPatternY 0] origin count step
     }
     return [list $origin $step]
+}
+
+# Lane clock pins against the top's registers: arrival at each lane's clk pin (latest
+# over the loaded corners), and each corner's latency range with and without the lanes'
+# own tree delay from their views
+proc report_lane_clocks {name} {
+    set file $::env(RESULTS)/$name.lanes.rpt
+    set channel [open $file w]
+    puts $channel [format "mean arrival at the top's clk registers %.1f ps" [mean_clock_arrival clk]]
+    foreach lane [lane_instances] {
+        set pin [get_pins [$lane getName]/$::lane_clock_pin]
+        puts $channel [format "%s/%s arrival %.1f ps" [$lane getName] $::lane_clock_pin [get_property $pin arrival_max_rise]]
+    }
+    close $channel
+    foreach scene [sta::scenes] {
+        report_clock_latency -clocks clk -scenes [$scene name] >> $file
+        report_clock_latency -clocks clk -scenes [$scene name] -include_internal_latency >> $file
+    }
+    puts "$name: lane clocks in $file"
 }

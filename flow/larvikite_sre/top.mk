@@ -1,30 +1,26 @@
 # Top level: the lane's views, the lanes' timing model in synthesis, floorplan inputs, the
-# congestion report and the IR map. Include after the stamp macro and before the level
-# rules, whose prerequisites these add to.
+# congestion report, the picture and the IR map. Include after the stamp macro and before
+# the level rules, whose prerequisites these add to.
 
 TOP_DIR := $(BUILD)/larvikite_sre
 
-# Lane views from the lane's latest database
-LANE_VIEW_STAGE ?= 3_place
-LANE_VIEWS := $(TOP_DIR)/lane
+# Lane views: the LEF abstract and the slow timing model that the lane flow writes from its
+# routed database, one corner a session
+LANE_VIEWS := $(BUILD)/sre_lane/views
 export LANE_LEF := $(LANE_VIEWS)/sre_lane.lef
 export LANE_SLOW_LIB := $(LANE_VIEWS)/sre_lane_slow.lib
+export LANE_FAST_LIB := $(LANE_VIEWS)/sre_lane_fast.lib
+export LANE_TYPICAL_LIB := $(LANE_VIEWS)/sre_lane_typical.lib
+LANE_TIMING := $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_TYPICAL_LIB)
 
-$(LANE_VIEWS)/views.stamp: $(BUILD)/sre_lane/$(LANE_VIEW_STAGE).odb constraints/sre_lane.sdc \
-		$(FLOW_DIR)/larvikite_sre/lane_abstract.tcl FORCE
-	$(call stamp,$^,$(LEF_FILES) $(SLOW_LIBS))
-
-$(LANE_LEF) $(LANE_SLOW_LIB) &: $(LANE_VIEWS)/views.stamp
-	@mkdir -p $(LANE_VIEWS)
-	env LANE_DB=$(BUILD)/sre_lane/$(LANE_VIEW_STAGE).odb LANE_SDC=constraints/sre_lane.sdc \
-		LANE_VIEWS=$(LANE_VIEWS) $(call pnr_run,larvikite_sre,lane_abstract)
+$(LANE_TIMING): $(LANE_LEF)
 
 .PHONY: lane-views
-lane-views: $(LANE_LEF) $(LANE_SLOW_LIB)
+lane-views: $(LANE_LEF)
 
 # Synthesis keeps the lanes as black boxes and times their ports by the lane's model
+BLOCK_LIBS_larvikite_sre := $(LANE_SLOW_LIB)
 $(TOP_DIR)/synth.stamp: $(LANE_SLOW_LIB)
-$(TOP_DIR)/synth/larvikite_sre.v: MACRO_SLOW_LIBS += $(LANE_SLOW_LIB)
 
 # Floorplan and grid inputs beyond the stage scripts
 $(TOP_DIR)/floorplan.stamp: $(LANE_LEF) $(LANE_SLOW_LIB) \
@@ -59,3 +55,57 @@ $(call IR_DIR,larvikite_sre)/ir_map.json: $(TOP_DIR)/$(IR_STAGE).odb scripts/ir_
 
 .PHONY: ir-map
 ir-map: $(call IR_DIR,larvikite_sre)/ir_map.json
+
+# Picture of the placed top
+$(TOP_DIR)/larvikite_sre_place.png: $(TOP_DIR)/3_place.def scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(LANE_LEF)" DEF=$< IMAGE=$@ \
+		openroad -exit -no_init -no_splash scripts/layout_image.tcl > $(TOP_DIR)/image.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/image.log; exit 1; }
+
+.PHONY: image-larvikite_sre
+image-larvikite_sre: $(TOP_DIR)/larvikite_sre_place.png
+
+# Stages after placement: clock tree, global route, detailed route, fill and the final
+# database, each from the one before
+TOP_SDC := constraints/larvikite_sre.sdc
+TOP_STAGE_INPUTS := $(addprefix $(FLOW_DIR)/larvikite_sre/,setup.tcl settings.tcl) $(TOP_SDC) \
+	$(FLOW_LIB) $(PNR_HOOKS) $(LANE_LEF) $(LANE_TIMING)
+
+define top_stage
+$(TOP_DIR)/$(2).stamp: $(TOP_DIR)/$(1).odb $(FLOW_DIR)/larvikite_sre/$(2).tcl $(TOP_STAGE_INPUTS) FORCE
+	$$(call stamp,$$^,$$(FAST_LIBS))
+
+$(TOP_DIR)/$(3).odb: $(TOP_DIR)/$(2).stamp
+	env SDC_FUNC=$(TOP_SDC) $$(call pnr_run,larvikite_sre,$(2))
+endef
+$(eval $(call top_stage,3_place,cts,4_cts))
+$(eval $(call top_stage,4_cts,grt,5_1_grt))
+$(eval $(call top_stage,5_1_grt,route,5_2_route))
+$(eval $(call top_stage,5_2_route,final,6_final))
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
+
+# GDS: the top streamed with the kit's cells and the lanes left empty, then the lane's
+# own GDS put in their place
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(BUILD)/sre_lane/6_final.gds scripts/stream_gds.py \
+		$(FLOW_DIR)/larvikite_sre/merge_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< \
+		--lef $(LEF_FILES) $(LANE_LEF) --gds $(GDS_CELLS) --allow-empty 'fakeram7_.*|sre_lane' \
+		--top larvikite_sre --out $(TOP_DIR)/6_final.top.gds > $(TOP_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/larvikite_sre/merge_gds.py --top-gds $(TOP_DIR)/6_final.top.gds \
+		--block-gds $(BUILD)/sre_lane/6_final.gds --block sre_lane --out $@ >> $(TOP_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+
+# Picture of the routed top
+$(TOP_DIR)/larvikite_sre.png: $(TOP_DIR)/6_final.def scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(LANE_LEF)" DEF=$< IMAGE=$@ \
+		openroad -exit -no_init -no_splash scripts/layout_image.tcl > $(TOP_DIR)/image_final.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/image_final.log; exit 1; }
+
+.PHONY: cts-larvikite_sre grt-larvikite_sre route-larvikite_sre gds-larvikite_sre image-final-larvikite_sre
+cts-larvikite_sre: $(TOP_DIR)/4_cts.odb
+grt-larvikite_sre: $(TOP_DIR)/5_1_grt.odb
+route-larvikite_sre: $(TOP_DIR)/6_final.odb
+gds-larvikite_sre: $(TOP_DIR)/6_final.gds
+image-final-larvikite_sre: $(TOP_DIR)/larvikite_sre.png

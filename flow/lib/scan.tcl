@@ -153,9 +153,12 @@ proc scan_second_stage {inst clock} {
 
 # Stitches the scan flops of one clock into chains, one for each {scan_in scan_out} pair.
 # Flops are cut into equal vertical bands, west to east, and each band is walked in
-# serpentine rows from the north edge down. A synchronizer's second stage follows its
-# first in the chain, so the first stage feeds that flop alone and never ends a chain.
-proc scan_stitch {clock chain_ports {row_height 10.0}} {
+# serpentine rows from the north edge down (from the south up with a negative row
+# height). A synchronizer's second stage follows its first in the chain, so the first
+# stage feeds that flop alone and never ends a chain. A register that captures held data
+# from another clock has no second stage and is an ordinary member. With end_near_out
+# each chain is walked the other way round when that ends it nearer its scan_out pin.
+proc scan_stitch {clock chain_ports {row_height 10.0} {end_near_out 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set flops {}
@@ -170,7 +173,7 @@ proc scan_stitch {clock chain_ports {row_height 10.0}} {
     foreach inst $members {
         if {![scan_is_crossing_capture $inst $clock]} continue
         set second [scan_second_stage $inst $clock]
-        if {$second eq ""} { error "scan: synchronizer stage [$inst getName] has no second stage on $clock" }
+        if {$second eq ""} continue
         dict set follower $inst $second
         dict set followers $second 1
     }
@@ -200,6 +203,12 @@ proc scan_stitch {clock chain_ports {row_height 10.0}} {
             if {[dict exists $follower $inst]} { lappend ordered [dict get $follower $inst] }
         }
         lassign [lindex $chain_ports $chain] in_port out_port
+        if {$end_near_out && [llength $ordered] > 1} {
+            set port_box [[$block findBTerm $out_port] getBBox]
+            set first_gap [scan_distance [lindex $ordered 0] $port_box]
+            set last_gap [scan_distance [lindex $ordered end] $port_box]
+            if {$first_gap < $last_gap} { set ordered [scan_reverse_chain $ordered $follower] }
+        }
         set previous [net_of_port $in_port]
         foreach inst $ordered {
             set si [$inst findITerm SI]
@@ -212,6 +221,29 @@ proc scan_stitch {clock chain_ports {row_height 10.0}} {
     }
     puts "scan: $clock chains of [join $lengths {, }] flops, [dict size $follower] synchronizers kept in step"
     return $lengths
+}
+
+# Manhattan distance from a flop to a box, in database units
+proc scan_distance {inst box} {
+    lassign [$inst getLocation] x y
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+# A chain in the opposite order, each synchronizer pair kept first stage first
+proc scan_reverse_chain {ordered follower} {
+    set seconds [dict values $follower]
+    set units {}
+    foreach inst $ordered {
+        if {$inst in $seconds} continue
+        set unit [list $inst]
+        if {[dict exists $follower $inst]} { lappend unit [dict get $follower $inst] }
+        lappend units $unit
+    }
+    set reversed {}
+    foreach unit [lreverse $units] { lappend reversed {*}$unit }
+    return $reversed
 }
 
 # The QN net of a flop, made if the flop drove nothing

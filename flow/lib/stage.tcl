@@ -15,6 +15,7 @@ proc save_functional_netlist {name ports} {
         foreach bterm [$block getBTerms] {
             if {![string match $pattern [$bterm getName]]} continue
             set net [$bterm getNet]
+            if {$net ne "NULL"} { $net setDoNotTouch 0 }
             $bterm disconnect
             odb::dbBTerm_destroy $bterm
         }
@@ -40,6 +41,23 @@ proc report_stage {name} {
     puts [format "%s: worst setup slack %.1f ps, total negative slack %.1f ps" $name $worst $total]
 }
 
+# The clock gate ahead of a register, through the buffers of the clock tree, or ""
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 # Cell counts, threshold and clock-gate shares and utilization, kept as name value lines
 proc report_figures {name} {
     set block [ord::get_db_block]
@@ -59,9 +77,10 @@ proc report_figures {name} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
-        set cell_area [expr {$cell_area + $area}]
         set master_name [$master getName]
-        if {[string match TAPCELL* $master_name] || [string match FILLER* $master_name] || [string match DECAP* $master_name]} {
+        if {[string match FILLER* $master_name]} continue
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match TAPCELL* $master_name] || [string match DECAP* $master_name]} {
             incr taps
             continue
         }
@@ -70,11 +89,7 @@ proc report_figures {name} {
         if {[string match ICG* $master_name]} { incr gates; continue }
         if {![$master isSequential]} continue
         incr flops
-        set clock_net [[$inst findITerm CLK] getNet]
-        if {$clock_net eq "NULL"} continue
-        foreach iterm [$clock_net getITerms] {
-            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr gated; break }
-        }
+        if {[clock_gate_of $inst] ne ""} { incr gated }
     }
     set core [$block getCoreArea]
     set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
@@ -97,4 +112,31 @@ proc report_figures {name} {
         puts "$name: $key $value"
     }
     close $channel
+}
+
+# Setup and hold at each loaded corner, with the clock's skew and latency, kept beside
+# the stage's database
+proc report_corners {name} {
+    set file $::env(RESULTS)/$name.corners.rpt
+    set channel [open $file w]
+    close $channel
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        set summary [format "%s %s: worst setup %.1f ps, total %.1f ps, worst hold %.1f ps" $name $corner $setup $tns $hold]
+        puts $summary
+        set channel [open $file a]
+        puts $channel $summary
+        close $channel
+        report_clock_latency -scenes $corner >> $file
+        report_clock_skew -scenes $corner >> $file
+        report_clock_skew -hold -scenes $corner >> $file
+        report_checks -scenes $corner -path_delay max -group_path_count 10 -format end >> $file
+        report_checks -scenes $corner -path_delay min -group_path_count 10 -format end >> $file
+        report_checks -scenes $corner -path_delay max -group_path_count 3 -fields {slew cap input_pins fanout} >> $file
+        report_checks -scenes $corner -path_delay min -group_path_count 3 -fields {slew cap input_pins fanout} >> $file
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }

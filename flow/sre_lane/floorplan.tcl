@@ -49,8 +49,9 @@ source $platform/openRoad/make_tracks.tcl
 
 # SRAM stacks
 # Three stacks of two against the south edge, at the west edge, in the middle and at the
-# east edge. Pins are on each SRAM's west side: the west stack is mirrored so that they
-# face east, into the strip between it and the middle stack.
+# east edge, with a small gap inside each stack for the router. Pins are on each SRAM's
+# west side: the west stack is mirrored so that they face east, into the strip between it
+# and the middle stack.
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
 set middle_x [expr {round(($width - $sram_width) / 2.0 / $site_width) * $site_width}]
@@ -58,16 +59,15 @@ set stacks [list [list 0.0 MY] [list $middle_x R0] [list [expr {$width - $sram_w
 set ordered [lsort -dictionary [lmap inst $srams { $inst getName }]]
 foreach name $ordered index {0 1 2 3 4 5} {
     lassign [lindex $stacks [expr {$index / 2}]] x orientation
-    set y [expr {($index % 2) * $sram_height}]
+    set y [expr {($index % 2) * ($sram_height + $sram_stack_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# Keep-outs
-# Rows stop 4 um short of each SRAM side, so the M4 pins can be reached and their hold
-# buffers stand just beyond, and 1 um short of its top. Stacks against the die edge lose
-# no row on that side.
-# Taps
+# Keep-outs and taps
+# Rows stop 6 um short of each SRAM side and 1 um short of its top. With 4 um the
+# global route overflowed beside the pin fields, where some 530 pins of each SRAM leave
+# on M4. Stacks against the die edge lose no row on that side.
 tapcell -distance $tap_pitch -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $keepout_x -halo_width_y $keepout_y
 

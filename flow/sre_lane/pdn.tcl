@@ -9,10 +9,13 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Cell rows and straps
+# Most of the lane's drop is along the thin M1 and M2 rails between two M5 straps. At a
+# strap pitch of 5.4 um the drop was 0.52% against the 0.4% limit, so the M5 straps stand
+# twice as dense as the M6 ones.
 define_pdn_grid -name core -voltage_domains Core -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -52,6 +52,11 @@ scan_stitch $scan_clock $chains
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 buffer_ports
+
+# Later repairs would move gates onto a port's own net to save a stage (clock gate
+# enables on loc_in_valid did), and sign-off wants a buffer at every port, so the port
+# nets are left alone from here on.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 repair_design
 detailed_placement
 

@@ -1,0 +1,36 @@
+# Lane global route: congestion, timing on routed estimates and repair before detailed routing
+set corners {slow fast}
+source $::env(FLOW_DIR)/sre_lane/setup.tcl
+load_stage 4_cts
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route
+# Without -allow_congestion either route stops the stage on any overflow, so detailed
+# routing starts only from a route without it; the report shows where.
+set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+global_route -congestion_report_file $::env(RESULTS)/5_1_grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 5_1_grt_routed
+
+# Repair on routed estimates, scan enable free as after the tree
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+check_constraints
+report_corners 5_1_grt
+report_figures 5_1_grt
+save_stage 5_1_grt

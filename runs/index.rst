@@ -1,0 +1,177 @@
+====
+Runs
+====
+
+One row per run of the flow that decided something, newest last within each level.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derate and 27 ps setup
+uncertainty; before the clock tree, clocks are ideal and parasitics are estimated from
+placement. Area is the placed standard-cell area without taps. A dash means the run did
+not reach that stage. The records next to this file give cause and fix for the runs
+that decided something.
+
+sre_lane
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - overflow
+     - DRC
+     - cells / area
+     - record
+   * - L1
+     - first full lane, MERGE_WIDTH 4
+     - placement
+     - -107.7
+     - -60.8
+     - -
+     - -
+     - -
+     - 46,613 placed (42,439 synthesis); die 251.8 x 126.4 um
+     - ``lane_timing_first.rst``
+   * - L2
+     - as L1
+     - placement with repair
+     - -93.9
+     - -14.9
+     - -
+     - -
+     - -
+     - as L1
+     - ``lane_timing_first.rst``
+   * - L3
+     - lane fixes, MERGE_WIDTH 4
+     - placement, SLVT allowed
+     - -81.3
+     - -5.8
+     - -
+     - -
+     - -
+     - -
+     - ``lane_timing_first.rst``
+   * - L4
+     - MERGE_WIDTH 2, medium synthesis effort
+     - placement
+     - -61.6
+     - -0.9
+     - -
+     - -
+     - -
+     - -
+     - ``lane_timing_first.rst``
+   * - L5
+     - as L4, high synthesis effort
+     - placement
+     - +22.6
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``lane_timing_first.rst``
+   * - L6
+     - payload resets removed, MERGE_WIDTH 2
+     - placement
+     - -18.9
+     - -0.063
+     - -
+     - -
+     - -
+     - 32,345 placed (28,592 synthesis); die 234.2 x 117.2 um, 53.8%
+     - ``lane_timing_first.rst``
+
+larvikite_sre
+=============
+
+The top is placed with the lanes as macros from a view of the placed lane (before its
+clock tree), so its figures are estimates until the lane views come from a routed lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - overflow
+     - DRC
+     - cells / area
+     - record
+   * - T1
+     - no placement regions
+     - placement
+     - -908
+     - -97
+     - -
+     - 480,576
+     - -
+     - -
+     - ``top_place_regions.rst``
+   * - T2
+     - regions; whole egress at the east edge
+     - placement
+     - -574
+     - -1066
+     - -
+     - 251,191
+     - -
+     - -
+     - ``top_place_regions.rst``
+   * - T3
+     - east region holds only the port registers
+     - placement
+     - -676
+     - -596
+     - -
+     - 1,429
+     - -
+     - -
+     - ``top_place_regions.rst``
+   * - T4
+     - FIFO control at the east too
+     - placement
+     - -645
+     - -1302
+     - -
+     - -
+     - -
+     - -
+     - ``top_place_regions.rst``
+   * - T5
+     - gates feeding only the egress in the east region
+     - placement
+     - -368
+     - -91
+     - -
+     - 2,208
+     - -
+     - -
+     - ``top_place_regions.rst``
+   * - T6
+     - project SDC, reduced top RTL, repair at placement
+     - placement
+     - -263
+     - -28.5
+     - -
+     - 10,762
+     - -
+     - -
+     - ``top_place_regions.rst``
+   * - T7
+     - neighbor repeaters 200 um west of their lane
+     - placement
+     - -214
+     - -12.9
+     - +27 (ideal)
+     - 10,293
+     - -
+     - 53,623 synthesis, about 99,000 placed; die 976.8 x 488.4 um
+     - ``top_place_regions.rst``

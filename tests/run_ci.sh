@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# CI steps, each with its own log under build/ci; a step fails on a non-zero exit.
+set -u
+cd "$(dirname "$0")/.."
+logs=build/ci
+mkdir -p "$logs"
+jobs=${CI_JOBS:-7}
+
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failed_steps="$failed_steps $name"
+        echo "FAIL  $name  $((SECONDS - start)) s  (log: $logs/$name.log)"
+        tail -15 "$logs/$name.log"
+    fi
+}
+
+# Function checks of both levels; the lane is tested through the top bench
+signoff_function() {
+    signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "build/signoff/ci_$1"
+}
+
+# Unit tests of each unit and of the reference model
+unit_tests() {
+    local status=0
+    for suite in ref merge control memory top; do
+        bash "tests/unit/$suite/run.sh" || status=1
+    done
+    return $status
+}
+
+step unit_tests unit_tests
+step signoff_larvikite_sre signoff_function larvikite_sre
+step signoff_sre_lane signoff_function sre_lane
+step flow make ci-flow
+
+for name in larvikite_sre sre_lane; do
+    grep -h '^SIGNOFF' "$logs/signoff_$name.log" || true
+done
+[ -n "$failed_steps" ] && echo "failed:$failed_steps"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
