@@ -85,6 +85,46 @@ sre_lane
      - -
      - 32,345 placed (28,592 synthesis); die 234.2 x 117.2 um, 53.8%
      - ``lane_timing_first.rst``
+   * - L7
+     - MERGE_WIDTH 2, 23:44 RTL; SRAM stacks 0.96 um apart, 6 um keep-out
+     - routed, filled
+     - +13.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 35,669 cells, 55.0%
+     - ``lane_route_signoff.rst`` (run 7)
+   * - L8
+     - as L7, whole sign-off
+     - sign-off
+     - +33.5
+     - 0
+     - +9.8
+     - 0
+     - 0 (deck)
+     - as L7; IR 0.516% over the 0.4% limit
+     - ``lane_route_signoff.rst`` (run 8)
+   * - L9
+     - M5 straps at 2.7 um, placement density 0.50, port nets kept, routed hold repair
+     - routed, filled
+     - +23.7
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 36,478 cells, 55.6%
+     - ``lane_route_signoff.rst`` (runs 9 to 12)
+   * - L10
+     - as L9, whole sign-off
+     - sign-off
+     - +31.2
+     - 0
+     - +13.5
+     - 0
+     - 0 (deck)
+     - IR 0.274%; every check but mutants passes
+     - ``lane_route_signoff.rst`` (run 12)
 
 larvikite_sre
 =============
@@ -175,3 +215,53 @@ clock tree), so its figures are estimates until the lane views come from a route
      - -
      - 53,623 synthesis, about 99,000 placed; die 976.8 x 488.4 um
      - ``top_place_regions.rst``
+   * - T8
+     - RTL with east-edge arbiter inputs and per-region resets, routed lane views, reset constraints
+     - placement
+     - -97.4
+     - -0.70
+     - -
+     - 4,712
+     - -
+     - -
+     - ``top_place_closure.rst``
+   * - T9
+     - top chain pins moved along the north edge over their flops
+     - placement
+     - -17.2
+     - -0.073
+     - -
+     - 6,620
+     - -
+     - -
+     - ``top_place_closure.rst``
+   * - T10
+     - egress region stretched to the band's edges (taken back)
+     - placement
+     - +31.3
+     - 0
+     - -
+     - 42,251
+     - -
+     - -
+     - ``top_place_closure.rst``
+   * - T12
+     - east pins kept within the egress region's height
+     - placement
+     - +4.4
+     - 0
+     - +26.4 (ideal)
+     - 4,868
+     - -
+     - 53,399 synthesis, 103,024 placed
+     - ``top_place_closure.rst``
+   * - T13
+     - wider, less dense egress region (taken back)
+     - placement
+     - -177.9
+     - -1.49
+     - -
+     - 4,268
+     - -
+     - -
+     - ``top_place_closure.rst``
