@@ -56,12 +56,13 @@
       "+test=idle",
       "+test=errors +seed=7",
       "+test=streams +seed=5",
-      "+test=streams +seed=17",
+      "+test=hop_error",
       "+test=power +seed=7",
       "+test=resets +seed=11",
       "+test=regport_bist +seed=2",
       "+test=crossbar +seed=13",
-      "+test=crossbar +seed=29"
+      "+test=crossbar +seed=29",
+      "+test=control +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -412,14 +412,14 @@ module larvikite_sre_tb;
       bit missing;
       missing = 1'b0;
       for (int l = 0; l < LANES; l++)
-        if (l_mask[l] && env.credit_reset_needed[l])
+        if (l_mask[l] && (env.credit_reset_needed[l] || env.flush_waiting[l]))
           missing = 1'b1;
       if (!missing)
         return;
       @(posedge clk);
     end
     for (int l = 0; l < LANES; l++)
-      if (l_mask[l] && env.credit_reset_needed[l])
+      if (l_mask[l] && (env.credit_reset_needed[l] || env.flush_waiting[l]))
         env.fail($sformatf("lane %0d: no credit reset within 3000 cycles", l));
   endtask
 
@@ -582,6 +582,10 @@ module larvikite_sre_tb;
       $display("FIGURE sop_blocked_cycles %0d", env.sop_blocked);
     end
     $display("BENCH slowest lane %0d", slowest_lane);
+    // throughput goal of the full-load run (Larvikite-SRE design plan, section Throughput)
+    if (main_figures && slowest < 0.97 * MERGE_WIDTH)
+      env.fail($sformatf("lane %0d retired %0.4f input pairs per cycle, below 0.97 of the merge width %0d",
+                         slowest_lane, slowest, MERGE_WIDTH));
     // the neighbor sends only under credit, and a running lane takes a flit every cycle
     if (stalls != 0)
       env.fail($sformatf("neighbor flits stalled on %0d lane cycles of the sustained window", stalls));
@@ -679,6 +683,7 @@ module larvikite_sre_tb;
     set_credits(0, 8);
     env.reorder_pct[0] = 90;
     env.neighbor_gap_pct[0] = 10;
+    env.cut_chunks[0] = 1'b1;
     for (int i = 0; i < 6; i++)
       env.add_segment(env.new_segment(0, KIND_OVERLAP, env.rng.range(200, 500), env.rng.range(300, 700), 50));
 
@@ -737,6 +742,8 @@ module larvikite_sre_tb;
     reg_write(lane_reg(7, LREG_COMMAND), 32'h1);
     wait_credit_resets(8'h80);
     poll_reg(lane_reg(7, LREG_STATUS), 32'h3FF, 32'h0, 50, "lane 7 STATUS after the flush");
+    cycles(100);
+    env.flush_settled(7);
     for (int i = 0; i < 2; i++)
       env.add_segment(env.new_segment(7, KIND_OVERLAP, 150, 150, 40));
 
@@ -803,6 +810,7 @@ module larvikite_sre_tb;
     // lane 2: more segments than numbers
     step("lane 2: more segments than numbers");
     env.reuse_wait[2] = 1'b0;
+    env.cut_chunks[2] = 1'b1;
     for (int i = 0; i < 40; i++)
       env.add_segment(random_segment(2, 60));
 
@@ -832,6 +840,7 @@ module larvikite_sre_tb;
       env.local_gap_pct[l] = 20;
       env.neighbor_gap_pct[l] = 20;
       env.reorder_pct[l] = 60;
+      env.cut_chunks[l] = 1'b1;
       for (int i = 0; i < 10; i++)
         env.add_segment(random_segment(l, 150));
     end
@@ -1194,6 +1203,8 @@ module larvikite_sre_tb;
       env.neighbor_gap_pct[l] = env.rng.range(0, 30);
       env.reorder_pct[l] = env.rng.range(0, 90);
       env.reuse_wait[l] = 1'b0;
+      env.cut_chunks[l] = env.rng.chance(60);
+      env.cut_max[l] = env.rng.chance(50) ? 2 : CHUNK_FLITS;
     end
     for (int p = 0; p < PORTS; p++)
       env.grant_mode[p] = GRANT_RANDOM;
@@ -1208,6 +1219,280 @@ module larvikite_sre_tb;
     drain(30000, "crossbar");
     for (int l = 0; l < LANES; l++)
       check_counters(l, 0, 0, 0, 0);
+  endtask
+
+  // Waits until a lane has taken a segment's local stream and the lane has settled
+  task automatic settle_segment(sre_tb_segment seg, int quiet);
+    for (int i = 0; i < 5000 && seg.local_done_cycle < 0; i++)
+      cycles(1);
+    if (seg.local_done_cycle < 0)
+      env.fail($sformatf("lane %0d segment %0d: local stream not taken", seg.lane, seg.index));
+    cycles(quiet);
+  endtask
+
+  task automatic expect_limit(sre_tb_segment seg, int limit, string what);
+    if (seg.limit_seen != limit)
+      env.fail($sformatf("lane %0d segment %0d (number %0d): %s, granted up to seq %0d, expected %0d", seg.lane,
+                         seg.index, seg.number, what, seg.limit_seen, limit));
+  endtask
+
+  // Grants against free slots: four segments behind a held head, one stream ending early
+  task automatic control_grants(int l);
+    sre_tb_segment first;
+    sre_tb_segment early;
+    sre_tb_segment third;
+    sre_tb_segment fourth;
+    set_credits(l, 6);
+    first = env.new_segment(l, KIND_OVERLAP, 24, 10 * 64, 40, -1, 0);
+    early = env.new_segment(l, KIND_OVERLAP, 24, 2 * 64, 40, -1, 1);
+    third = env.new_segment(l, KIND_OVERLAP, 24, 8 * 64, 40, -1, 3);
+    fourth = env.new_segment(l, KIND_OVERLAP, 24, 8 * 64, 40, -1, 2);
+    first.hold_neighbor = 1'b1;
+    early.hold_neighbor = 1'b1;
+    third.hold_neighbor = 1'b1;
+    fourth.hold_neighbor = 1'b1;
+
+    // a chunk for a number that is not open, dropped, leaves that number on the ingress
+    begin
+      flit_t chunk;
+      cycles(40);
+      chunk.data = sre_ref_stream::fill_data(env.rng);
+      chunk.side = make_side(1'b1, 4'd3, 1'b1, 12'd0, 1'b0, 1'b0, 1'b1, 1'b0, 3'd4);
+      env.neighbor_extra[l].push_back(chunk);
+      cycles(20);
+    end
+
+    // each opening segment gets its credits while free slots last
+    env.add_segment(first);
+    settle_segment(first, 80);
+    expect_limit(first, 5, "the only open segment");
+    env.add_segment(early);
+    settle_segment(early, 80);
+    expect_limit(early, 5, "second segment, ten slots free");
+    env.add_segment(third);
+    settle_segment(third, 80);
+    expect_limit(third, 3, "third segment, four slots free");
+    env.add_segment(fourth);
+    settle_segment(fourth, 80);
+    expect_limit(fourth, -1, "fourth segment, no slot free");
+    expect_limit(first, 5, "head segment after three more opened");
+
+    // the early end of the second stream returns its four unused slots
+    early.hold_neighbor = 1'b0;
+    for (int i = 0; i < 3000 && early.neighbor_done_cycle < 0; i++)
+      cycles(1);
+    cycles(80);
+    if (third.limit_seen + fourth.limit_seen + 2 != 8)
+      env.fail($sformatf("lane %0d: after an early eos the third and fourth segments hold %0d grants, expected 8", l,
+                         third.limit_seen + fourth.limit_seen + 2));
+    expect_limit(first, 5, "head segment after the early eos");
+    first.hold_neighbor = 1'b0;
+    third.hold_neighbor = 1'b0;
+    fourth.hold_neighbor = 1'b0;
+    for (int i = 0; i < 20000 && env.out_queue[l].size() > 0; i++)
+      cycles(1);
+
+    // credits above 16 act as 16, on a stream longer than the window
+    set_credits(l, 18);
+    env.add_segment(env.new_segment(l, KIND_OVERLAP, 300, 20 * 64, 40));
+    for (int i = 0; i < 20000 && env.out_queue[l].size() > 0; i++)
+      cycles(1);
+
+    // an eos that arrives ahead of two earlier chunks keeps their two slots reserved
+    set_credits(l, 12);
+    first = env.new_segment(l, KIND_OVERLAP, 24, 2 * 64 + 4, 40);
+    first.lead_chunk = 2;
+    third = env.new_segment(l, KIND_OVERLAP, 24, 16 * 64, 40);
+    third.hold_neighbor = 1'b1;
+    fourth = env.new_segment(l, KIND_OVERLAP, 24, 8 * 64, 40);
+    fourth.hold_neighbor = 1'b1;
+    env.add_segment(first);
+    settle_segment(first, 20);
+    for (int i = 0; i < 3000 && first.chunks_taken < 1; i++)
+      cycles(1);
+    cycles(40);
+    env.add_segment(third);
+    settle_segment(third, 80);
+    expect_limit(third, 11, "segment behind an early eos, thirteen slots free");
+    env.add_segment(fourth);
+    settle_segment(fourth, 80);
+    expect_limit(fourth, 0, "segment behind an early eos, one slot free");
+    first.lead_chunk = -1;
+    third.hold_neighbor = 1'b0;
+    fourth.hold_neighbor = 1'b0;
+    for (int i = 0; i < 20000 && env.out_queue[l].size() > 0; i++)
+      cycles(1);
+
+    // two credits and short chunks: each chunk is read as soon as it has arrived
+    set_credits(l, 2);
+    env.cut_chunks[l] = 1'b1;
+    for (int i = 0; i < 3; i++)
+      env.add_segment(env.new_segment(l, KIND_OVERLAP, 200, 400, 30));
+
+    for (int i = 0; i < 20000 && env.out_queue[l].size() > 0; i++)
+      cycles(1);
+
+    // one- and two-flit chunks on both links, read while the next ones are written
+    set_credits(l, 8);
+    env.cut_max[l] = 2;
+    for (int i = 0; i < 3; i++)
+      env.add_segment(env.new_segment(l, KIND_OVERLAP, 160, 240, 30));
+  endtask
+
+  // Flush while a result chunk is under way, with the egress granting and with it paused
+  task automatic control_flush(int l);
+    sre_tb_segment seg;
+    logic [31:0] value;
+    for (int round = 0; round < 2; round++) begin
+      seg = env.new_segment(l, KIND_OVERLAP, 150 + 37 * round, 6 * 64, 40);
+      seg.neighbor_cap = 2;
+      env.add_segment(seg);
+      for (int i = 0; i < 5000 && (seg.local_done_cycle < 0 || seg.chunks_taken < 2); i++)
+        cycles(1);
+      if (round == 1)
+        env.grant_mode[env.port_of_lane[l]] = GRANT_LOW;
+      cycles(120);
+      step($sformatf("lane %0d flush with %0d result flits out", l, seg.out_position));
+      env.flush_lane(l);
+      reg_write(lane_reg(l, LREG_COMMAND), 32'h1);
+      wait_credit_resets(8'(1 << l));
+      poll_reg(lane_reg(l, LREG_STATUS), 32'h3FF, 32'h0, 50, "STATUS after a flush");
+      env.grant_mode[env.port_of_lane[l]] = GRANT_HIGH;
+      cycles(300);
+      env.flush_settled(l);
+      env.add_segment(env.new_segment(l, KIND_OVERLAP, 90, 110, 40));
+      env.add_segment(env.new_segment(l, KIND_FIRST_HOP, 70, 0));
+    end
+  endtask
+
+  // A neighbor chunk that goes bad after its header, on segment number 15
+  task automatic control_abort(int l);
+    sre_tb_segment seg;
+    set_credits(l, 1);
+    seg = env.new_segment(l, KIND_OVERLAP, 100, 6 * 64, 40, -1, 15);
+    seg.bad_body_chunk = 1;
+    env.add_segment(seg);
+    env.add_segment(env.new_segment(l, KIND_OVERLAP, 120, 150, 40, -1, 14));
+    drain(20000, "aborted chunk");
+    check_counters(l, 1, 1, 0, 0);
+    if (env.segments_err[l] != 1)
+      env.fail($sformatf("lane %0d: the segment with an aborted chunk did not close with err", l));
+
+    // clear_counters zeroes all four, and counting starts again from zero
+    reg_write(lane_reg(l, LREG_COMMAND), 32'h4);
+    for (int i = 3; i <= 6; i++)
+      poll_reg(lane_reg(l, 4'(i)), '1, 32'h0, 20, "counter after clear_counters");
+    env.segments_done[l] = 0;
+    env.segments_err[l] = 0;
+    env.add_segment(env.new_segment(l, KIND_DISJOINT, 40, 40));
+    drain(20000, "after clear_counters");
+    check_counters(l, 0, 0, 0, 0);
+    set_credits(l, 4);
+  endtask
+
+  // BIST refused on busy lanes, then run on four lanes at once with chunks offered while it runs,
+  // a second start, then errors and traffic under long egress pauses
+  task automatic control_bist();
+    sre_tb_segment held[LANES];
+    for (int l = 3; l < LANES; l++) begin
+      if (l == 5)
+        continue;
+      held[l] = env.new_segment(l, KIND_OVERLAP, 40, 40, 40);
+      held[l].hold_neighbor = 1'b1;
+      env.add_segment(held[l]);
+      settle_segment(held[l], 10);
+      reg_write(lane_reg(l, LREG_COMMAND), 32'h2);
+      poll_reg(lane_reg(l, LREG_STATUS), 32'h1E, 32'h10, 20, $sformatf("lane %0d STATUS.bist_refused", l));
+      held[l].hold_neighbor = 1'b0;
+    end
+    for (int l = 3; l < LANES; l++)
+      for (int i = 0; i < 5000 && l != 5 && env.out_queue[l].size() > 0; i++)
+        cycles(1);
+    cycles(20);
+
+    for (int l = 3; l < LANES; l++)
+      if (l != 5)
+        reg_write(lane_reg(l, LREG_COMMAND), 32'h2);
+    for (int l = 3; l < LANES; l++)
+      if (l != 5)
+        poll_reg(lane_reg(l, LREG_STATUS), 32'h1E, 32'h2, 20, $sformatf("lane %0d STATUS.bist_busy", l));
+    env.add_segment(env.new_segment(4, KIND_FIRST_HOP, 4, 0));
+    env.out_queue[4][0].lost = 1'b1;
+    void'(env.out_queue[4].pop_back());
+    begin
+      flit_t chunk;
+      chunk.data = sre_ref_stream::fill_data(env.rng);
+      chunk.side = make_side(1'b1, 4'd6, 1'b0, 12'd0, 1'b0, 1'b0, 1'b1, 1'b0, 3'd4);
+      env.neighbor_extra[6].push_back(chunk);
+    end
+    for (int l = 3; l < LANES; l++) begin
+      if (l == 5)
+        continue;
+      poll_reg(lane_reg(l, LREG_STATUS), 32'h1E, 32'h4, 400, $sformatf("lane %0d STATUS.bist_done", l));
+      expect_reg(lane_reg(l, LREG_BIST_FAIL), 32'h0, $sformatf("lane %0d BIST_FAIL", l));
+    end
+    check_counters(4, 0, 0, 1, 1);
+    check_counters(6, 1, 1, 0, 0);
+
+    // a second run sets bist_done again only at its end
+    reg_write(lane_reg(3, LREG_COMMAND), 32'h2);
+    poll_reg(lane_reg(3, LREG_STATUS), 32'h1E, 32'h2, 20, "lane 3 STATUS.bist_busy, second run");
+    poll_reg(lane_reg(3, LREG_STATUS), 32'h1E, 32'h4, 400, "lane 3 STATUS.bist_done, second run");
+
+    for (int l = 3; l < LANES; l++) begin
+      sre_tb_segment seg;
+      if (l == 5)
+        continue;
+      seg = env.new_segment(l, KIND_OVERLAP, 80, 4 * 64, 40);
+      seg.bad_body_chunk = 1;
+      env.add_segment(seg);
+      env.grant_mode[env.port_of_lane[l]] = GRANT_BURSTS;
+      env.cut_chunks[l] = 1'b1;
+      for (int i = 0; i < 6; i++)
+        env.add_segment(random_segment(l, 90));
+    end
+  endtask
+
+  // A neighbor chunk for an open first-hop segment: nothing was granted for it, so the chunk is
+  // dropped and the segment enters the error state. The egress pause keeps the segment open until
+  // the chunk has arrived.
+  task automatic test_hop_error();
+    sre_tb_segment alone;
+    flit_t chunk;
+    env.grant_mode[env.port_of_lane[0]] = GRANT_LOW;
+    alone = env.new_segment(0, KIND_FIRST_HOP, 600, 0, 0, -1, 3);
+    env.add_segment(alone);
+    alone.close = CLOSE_ERR;
+    for (int i = 0; i < 3000 && alone.open_cycle < 0; i++)
+      cycles(1);
+    cycles(60);
+    chunk.data = sre_ref_stream::fill_data(env.rng);
+    chunk.side = make_side(1'b1, 4'd3, alone.gen, 12'd0, 1'b0, 1'b0, 1'b1, 1'b0, 3'd4);
+    env.neighbor_extra[0].push_back(chunk);
+    cycles(40);
+    env.grant_mode[env.port_of_lane[0]] = GRANT_HIGH;
+    env.add_segment(env.new_segment(0, KIND_OVERLAP, 100, 100, 40));
+    drain(20000, "first-hop segment with a neighbor chunk");
+    if (!alone.closed_err)
+      env.fail("lane 0: first-hop segment that took a neighbor chunk closed without err");
+    check_counters(0, 1, 1, 0, 0);
+  endtask
+
+  task automatic test_control();
+    fork
+      control_grants(0);
+      control_grants(5);
+      control_flush(1);
+      control_abort(2);
+      control_bist();
+    join
+    drain(30000, "control");
+    check_counters(0, 1, 1, 0, 0);
+    check_counters(1, 0, 0, 0, 0);
+    check_counters(5, 1, 1, 0, 0);
+    for (int l = 3; l < LANES; l++)
+      if (l != 5)
+        check_counters(l, 1 + (l == 6), 1 + (l == 6), l == 4, l == 4);
   endtask
 
   // One short segment of each kind on lane 0, for bring-up
@@ -1231,6 +1516,8 @@ module larvikite_sre_tb;
       "resets": test_resets();
       "regport_bist": test_regport_bist();
       "crossbar": test_crossbar();
+      "control": test_control();
+      "hop_error": test_hop_error();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1248,6 +1535,9 @@ module larvikite_sre_tb;
     env.inject = fault_inject;
     env.noise = !$test$plusargs("no_noise");
     env.segment_stats = $test$plusargs("segment_stats");
+    if ($test$plusargs("cut_chunks"))
+      for (int l = 0; l < LANES; l++)
+        env.cut_chunks[l] = 1'b1;
     reg_busy = 1'b0;
     $display("BENCH test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     power_on();

@@ -207,10 +207,13 @@ package sre_ref_pkg;
   class sre_ref_stream;
 
     // Flits of one stream. Fields with no meaning are filled from fill, if given.
+    // With cut given, a chunk ahead of the last is 1 to cut_max whole flits long, drawn from cut.
     static function void pack(input pair_t pairs[$], input bit [3:0] seg, input bit gen, input bit first_hop,
-                              input bit err, ref flit_t flits[$], input sre_ref_rng fill = null);
+                              input bit err, ref flit_t flits[$], input sre_ref_rng fill = null,
+                              input sre_ref_rng cut = null, input int cut_max = CHUNK_FLITS);
       int count;
       int chunks;
+      int bounds[$];
       count = pairs.size();
       flits.delete();
       if (count == 0) begin
@@ -220,13 +223,20 @@ package sre_ref_pkg;
         flits.push_back(empty);
         return;
       end
-      chunks = (count + CHUNK_PAIRS - 1) / CHUNK_PAIRS;
+      // chunk bounds in pairs
+      bounds.push_back(0);
+      while (bounds[bounds.size() - 1] < count) begin
+        int size;
+        size = (cut != null) ? PAIRS_PER_FLIT * cut.range(1, cut_max) : CHUNK_PAIRS;
+        bounds.push_back((bounds[bounds.size() - 1] + size < count) ? bounds[bounds.size() - 1] + size : count);
+      end
+      chunks = bounds.size() - 1;
       for (int c = 0; c < chunks; c++) begin
         int first;
         int last;
         int flit_count;
-        first = c * CHUNK_PAIRS;
-        last = (first + CHUNK_PAIRS < count) ? first + CHUNK_PAIRS : count;
+        first = bounds[c];
+        last = bounds[c + 1];
         flit_count = (last - first + PAIRS_PER_FLIT - 1) / PAIRS_PER_FLIT;
         for (int f = 0; f < flit_count; f++) begin
           flit_t flit;

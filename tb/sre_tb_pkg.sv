@@ -21,7 +21,8 @@ package sre_tb_pkg;
   typedef enum int {
     GRANT_HIGH,
     GRANT_RANDOM,
-    GRANT_LOW
+    GRANT_LOW,
+    GRANT_BURSTS
   } grant_e;
 
   // Values: ordinary numbers, or with every special class mixed in
@@ -51,11 +52,14 @@ package sre_tb_pkg;
 
     // neighbor faults
     int bad_chunk = -1;
+    int bad_body_chunk = -1;
     bit uncredited = 1'b0;
 
     // release control
     bit hold_local = 1'b0;
     bit hold_neighbor = 1'b0;
+    int neighbor_cap = -1;
+    int lead_chunk = -1;
     bit gap_check = 1'b0;
     int credits = 4;
 
@@ -74,6 +78,8 @@ package sre_tb_pkg;
     bit done = 1'b0;
     bit closed_err = 1'b0;
     bit lost = 1'b0;
+    bit flushed = 1'b0;
+    bit flush_cut = 1'b0;
     longint done_cycle = -1;
     longint next_hop_open = -1;
   endclass
@@ -90,6 +96,8 @@ package sre_tb_pkg;
     int neighbor_gap_pct[LANES];
     int reorder_pct[LANES];
     bit reuse_wait[LANES];
+    bit cut_chunks[LANES];
+    int cut_max[LANES];
     bit noise = 1'b1;
     values_e values = VALUES_PLAIN;
 
@@ -115,6 +123,7 @@ package sre_tb_pkg;
     longint neighbor_offer_cycle[LANES];
     bit neighbor_extra_flit[LANES];
     bit credit_reset_needed[LANES];
+    bit flush_waiting[LANES];
     bit credit_reset_allowed[LANES];
     longint credit_reset_cycle[LANES];
 
@@ -129,6 +138,7 @@ package sre_tb_pkg;
     grant_e grant_mode[PORTS];
     int grant_pct = 70;
     bit grant[PORTS];
+    int grant_run[PORTS];
     int port_lock[PORTS];
     int port_of_lane[LANES];
     int next_hop_window[LANES];
@@ -163,6 +173,8 @@ package sre_tb_pkg;
         neighbor_gap_pct[l] = 0;
         reorder_pct[l] = 30;
         reuse_wait[l] = 1'b1;
+        cut_chunks[l] = 1'b0;
+        cut_max[l] = CHUNK_FLITS;
         next_index[l] = 0;
         next_number[l] = 0;
         credits_config[l] = 4;
@@ -177,6 +189,7 @@ package sre_tb_pkg;
         clear_lane(l);
         credit_reset_needed[l] = 1'b1;
         credit_reset_allowed[l] = 1'b1;
+        flush_waiting[l] = 1'b0;
         credit_reset_cycle[l] = -1;
         retired[l] = 0;
         neighbor_stalls[l] = 0;
@@ -187,6 +200,7 @@ package sre_tb_pkg;
       for (int p = 0; p < PORTS; p++) begin
         grant_mode[p] = GRANT_HIGH;
         grant[p] = 1'b0;
+        grant_run[p] = 0;
         port_lock[p] = -1;
         port_flits[p] = 0;
         gap_run[p] = 0;
@@ -353,10 +367,10 @@ package sre_tb_pkg;
       l = seg.lane;
       seg.credits = credits_config[l];
       sre_ref_stream::pack(seg.local_pairs, seg.number, seg.gen, seg.first_hop, local_err, seg.local_flits,
-                           noise ? rng : null);
+                           noise ? rng : null, cut_chunks[l] ? rng : null, cut_max[l]);
       if (!seg.first_hop) begin
         sre_ref_stream::pack(seg.neighbor_pairs, seg.number, seg.gen, 1'b0, neighbor_err, seg.neighbor_flits,
-                             noise ? rng : null);
+                             noise ? rng : null, cut_chunks[l] ? rng : null, cut_max[l]);
         sre_ref_stream::chunks_of(seg.neighbor_flits, seg.chunk_start, seg.chunk_length);
         foreach (seg.chunk_start[c])
           seg.chunk_sent.push_back(1'b0);
@@ -381,7 +395,8 @@ package sre_tb_pkg;
         inject--;
         seg.expected[0].data[32] ^= 1'b1;
       end
-      if (local_err || neighbor_err || bad_local_chunk >= 0 || seg.bad_chunk >= 0 || seg.uncredited)
+      if (local_err || neighbor_err || bad_local_chunk >= 0 || seg.bad_chunk >= 0 || seg.bad_body_chunk >= 0
+          || seg.uncredited)
         seg.close = CLOSE_ERR;
       local_queue[l].push_back(seg);
       out_queue[l].push_back(seg);
@@ -445,6 +460,7 @@ package sre_tb_pkg;
         next_hop_returned[l] = 0;
         credit_reset_needed[l] = 1'b1;
         credit_reset_allowed[l] = 1'b1;
+        flush_waiting[l] = 1'b0;
         credit_reset_cycle[l] = -1;
       end
       for (int p = 0; p < PORTS; p++) begin
@@ -453,11 +469,16 @@ package sre_tb_pkg;
       end
     endfunction
 
-    // Flush of one lane: its open segments end without output
+    // Flush of one lane: its open segments end without output, except that the oldest may still
+    // send what it made before the flush and, if that leaves a result chunk open, its err flit
     function void flush_lane(int l);
       sre_tb_segment keep[$];
       for (int i = 0; i < out_queue[l].size(); i++) begin
-        if (out_queue[l][i].open_cycle >= 0) begin
+        if (i == 0 && out_queue[l][i].open_cycle >= 0) begin
+          out_queue[l][i].lost = 1'b1;
+          out_queue[l][i].flushed = 1'b1;
+          keep.push_back(out_queue[l][i]);
+        end else if (out_queue[l][i].open_cycle >= 0) begin
           out_queue[l][i].lost = 1'b1;
         end else begin
           keep.push_back(out_queue[l][i]);
@@ -472,8 +493,22 @@ package sre_tb_pkg;
         if (!local_queue[l][i].lost)
           keep.push_back(local_queue[l][i]);
       local_queue[l] = keep;
-      credit_reset_needed[l] = 1'b1;
+      // grants may still come until the flush acts; its credit reset ends them
+      flush_waiting[l] = 1'b1;
       credit_reset_allowed[l] = 1'b1;
+    endfunction
+
+    // Once the flush has acted and its output has left: the flushed segment must have closed
+    // any result chunk that it started
+    function void flush_settled(int l);
+      sre_tb_segment seg;
+      if (out_queue[l].size() == 0 || !out_queue[l][0].flushed)
+        return;
+      seg = out_queue[l][0];
+      if (seg.out_position % CHUNK_FLITS != 0)
+        fail($sformatf("lane %0d segment %0d: result chunk left open by a flush after %0d flits", l, seg.index,
+                       seg.out_position));
+      void'(out_queue[l].pop_front());
     endfunction
 
     // Sampled at a rising edge of clk, before it takes effect
@@ -579,6 +614,7 @@ package sre_tb_pkg;
         if (number != 0 || gen != 0 || seq != 0)
           fail($sformatf("lane %0d: credit reset with fields set", l));
         credit_reset_needed[l] = 1'b0;
+        flush_waiting[l] = 1'b0;
         credit_reset_cycle[l] = cycle;
         credit[l].credit_reset();
         // a started chunk is abandoned; one of a segment still live goes again from its start
@@ -601,7 +637,8 @@ package sre_tb_pkg;
         return;
       end
 
-      credit_reset_allowed[l] = 1'b0;
+      if (!flush_waiting[l])
+        credit_reset_allowed[l] = 1'b0;
       if (credit_reset_needed[l])
         fail($sformatf("lane %0d: grant for segment %0d before the credit reset", l, number));
       else if (credit_reset_cycle[l] >= 0 && cycle - credit_reset_cycle[l] < 32)
@@ -675,7 +712,9 @@ package sre_tb_pkg;
       check_result(seg, flit);
       if (side_eop(flit.side) && !side_eos(flit.side))
         next_hop_return[l].push_back(cycle + next_hop_delay[l]);
-      if (seg.done) begin
+      if (seg.done && seg.flush_cut) begin
+        void'(out_queue[l].pop_front());
+      end else if (seg.done) begin
         void'(out_queue[l].pop_front());
         recent[l].push_back(seg);
         if (recent[l].size() > 8)
@@ -706,7 +745,16 @@ package sre_tb_pkg;
       where = $sformatf("lane %0d segment %0d (number %0d gen %0d) flit %0d", seg.lane, seg.index, seg.number,
                         seg.gen, position);
       terminator = side_err(flit.side) && side_eos(flit.side) && side_pairs(flit.side) == 0
-                   && seg.close != CLOSE_CLEAN;
+                   && (seg.close != CLOSE_CLEAN || seg.flushed);
+      if (terminator && seg.flushed) begin
+        // a flush ends only a chunk under way, with one flit
+        if (!side_eop(flit.side) || side_sop(flit.side) || position % CHUNK_FLITS == 0)
+          fail({where, $sformatf(": flush close flit %07h at chunk flit %0d", flit.side, position % CHUNK_FLITS)});
+        seg.done = 1'b1;
+        seg.flush_cut = 1'b1;
+        seg.done_cycle = cycle;
+        return;
+      end
       if (terminator) begin
         // the stream is cut: the running chunk ends, or a one-flit chunk follows the last whole one
         bit chunk_start;
@@ -855,7 +903,8 @@ package sre_tb_pkg;
           end
         end
         foreach (seg.chunk_sent[c])
-          if (!seg.chunk_sent[c] && credit[l].allows(seg.number, seg.gen, c)) begin
+          if (!seg.chunk_sent[c] && credit[l].allows(seg.number, seg.gen, c)
+              && (seg.neighbor_cap < 0 || c < seg.neighbor_cap) && (seg.lead_chunk < 0 || c == seg.lead_chunk)) begin
             candidate_segment.push_back(seg);
             candidate_chunk.push_back(c);
             if (!rng.chance(reorder_pct[l]))
@@ -883,6 +932,11 @@ package sre_tb_pkg;
       if (side_sop(flit.side) && neighbor_chunk[l] == seg.bad_chunk) begin
         flit.side[SIDE_PAIRS_LSB +: 3] = 3'd7;
         seg.bad_chunk = -1;
+      end
+      // a short flit inside the chunk, after its header was taken
+      if (neighbor_chunk[l] == seg.bad_body_chunk && neighbor_position[l] == seg.chunk_start[neighbor_chunk[l]] + 1) begin
+        flit.side[SIDE_PAIRS_LSB +: 3] = 3'd2;
+        seg.bad_body_chunk = -1;
       end
       neighbor_flit[l] = flit;
       neighbor_valid[l] = 1'b1;
@@ -952,6 +1006,13 @@ package sre_tb_pkg;
       case (grant_mode[p])
         GRANT_HIGH: grant[p] = allowed;
         GRANT_RANDOM: grant[p] = allowed && rng.chance(grant_pct);
+        GRANT_BURSTS: begin
+          // long pauses that fill the lane's egress buffer, then short bursts
+          if (grant_run[p] == 0)
+            grant_run[p] = rng.chance(50) ? -rng.range(20, 120) : rng.range(1, 12);
+          grant[p] = allowed && grant_run[p] > 0;
+          grant_run[p] += grant_run[p] > 0 ? -1 : 1;
+        end
         default: grant[p] = 1'b0;
       endcase
       if (grant_mode[p] == GRANT_HIGH && !allowed)
