@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
-jobs=${CI_JOBS:-7}
+jobs=${CI_JOBS:-5}
 
 passed=0
 failed=0
@@ -40,9 +40,23 @@ unit_tests() {
 }
 
 step unit_tests unit_tests
-step signoff_larvikite_sre signoff_function larvikite_sre
-step signoff_sre_lane signoff_function sre_lane
-step flow make ci-flow
+
+# The two function runs and the flow run side by side; their reports print in order
+step signoff_larvikite_sre signoff_function larvikite_sre > "$logs/step_top.txt" &
+top=$!
+step signoff_sre_lane signoff_function sre_lane > "$logs/step_lane.txt" &
+lane=$!
+step flow make ci-flow > "$logs/step_flow.txt" &
+flow=$!
+wait $top $lane $flow
+
+for name in top lane flow; do
+    cat "$logs/step_$name.txt"
+    grep -q '^PASS' "$logs/step_$name.txt" && passed=$((passed + 1)) || {
+        failed=$((failed + 1))
+        failed_steps="$failed_steps $name"
+    }
+done
 
 for name in larvikite_sre sre_lane; do
     grep -h '^SIGNOFF' "$logs/signoff_$name.log" || true
