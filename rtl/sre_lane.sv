@@ -127,6 +127,11 @@ module sre_lane
   logic [SIDE_W-1:0] loc_side;
   logic              loc_credit;
 
+  // Segment ends and late errors between the merge and the window tracker
+  logic              merge_close_valid;
+  logic [3:0]        merge_close_seg;
+  logic [15:0]       seg_err;
+
   // Credit messages
   logic [15:0]       grant_set;
   logic [15:0]       grant_clear;
@@ -310,6 +315,9 @@ module sre_lane
     .msg_seg        (msg_seg),
     .msg_gen        (msg_gen),
     .msg_seq        (msg_seq),
+    .merged_valid   (merge_close_valid),
+    .merged_seg     (merge_close_seg),
+    .seg_err        (seg_err),
     .open_count     (open_count),
     .busy           (window_busy)
   );
@@ -440,6 +448,7 @@ module sre_lane
     .loc_side      (loc_side),
     .loc_credit    (loc_credit),
     .hold          (hold_pipe),
+    .seg_err       (seg_err),
     .mrg_valid     (mrg_valid),
     .mrg_pair_valid(mrg_pair_valid),
     .mrg_data      (mrg_data),
@@ -447,6 +456,8 @@ module sre_lane
     .mrg_err       (mrg_err),
     .mrg_seg       (mrg_seg),
     .mrg_gen       (mrg_gen),
+    .close_valid   (merge_close_valid),
+    .close_seg     (merge_close_seg),
     .busy          (merge_busy)
   );
 

@@ -8,6 +8,8 @@
 // feed-forward: the kept set R is the top half of (la, lb), and each step emits
 // the bottom half of (R of the previous step, new unit). A segment takes one step
 // per input unit: the first step loads both first units, the last one emits R.
+// A segment that the window tracker has put in the error state (seg_err) is cut like
+// one whose stream carries err, even when its neighbor stream has already ended clean.
 module sre_merge
   import sre_pkg::*;
 #(
@@ -28,6 +30,7 @@ module sre_merge
   output logic                      loc_credit,
 
   input  logic                      hold,
+  input  logic [15:0]               seg_err,
 
   output logic                      mrg_valid,
   output logic [MERGE_WIDTH-1:0]    mrg_pair_valid,
@@ -36,6 +39,8 @@ module sre_merge
   output logic                      mrg_err,
   output logic [3:0]                mrg_seg,
   output logic                      mrg_gen,
+  output logic                      close_valid,
+  output logic [3:0]                close_seg,
   output logic                      busy
 );
 
@@ -186,6 +191,7 @@ module sre_merge
   logic move [2];
   logic ready [2];
   logic both_end;
+  logic late_err;
   logic errored;
   logic loc_first;
   logic do_start;
@@ -196,7 +202,7 @@ module sre_merge
   assign ready[0] = cur_more[0] || avail[0];
   assign ready[1] = cur_more[1] || avail[1];
   assign both_end = cur_eos[0] && cur_eos[1];
-  assign errored = cur_err[0] || cur_err[1];
+  assign errored = cur_err[0] || cur_err[1] || late_err;
   assign loc_first = cur_data[0][64*(W-1) +: 32] <= cur_data[1][64*(W-1) +: 32];
 
   always_comb begin
@@ -313,6 +319,23 @@ module sre_merge
     if (do_start) begin
       seg_q <= head[0].seg;
       gen_q <= head[0].gen;
+    end
+  end
+
+  // Late error and close notice for the window tracker
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      late_err <= 1'b0;
+      close_valid <= 1'b0;
+    end else begin
+      late_err <= active && !do_close && seg_err[seg_q];
+      close_valid <= do_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_close) begin
+      close_seg <= seg_q;
     end
   end
 

@@ -6,6 +6,9 @@
 // head segment's chunks in sequence order to the merge, frees each slot after its last read and
 // grants the neighbor one chunk further at once. Free slots beyond those reserved are handed out
 // by a scan that starts at the oldest segment, so the segment being merged is never starved.
+// An entry stays open after its neighbor stream has gone out until the merge closes the
+// segment, so that a chunk arriving in between still errors it; the merge then cuts the
+// segment through seg_err.
 module sre_window
   import sre_pkg::*;
 #(
@@ -72,6 +75,10 @@ module sre_window
   output logic              msg_gen,
   output logic [SEQ_W-1:0]  msg_seq,
 
+  input  logic              merged_valid,
+  input  logic [3:0]        merged_seg,
+  output logic [15:0]       seg_err,
+
   output logic [4:0]        open_count,
   output logic              busy
 );
@@ -86,6 +93,7 @@ module sre_window
   logic             ent_err [N];
   logic             ent_eos [N];
   logic             ent_passed [N];
+  logic             ent_merged [N];
   logic [SEQ_W-1:0] ent_limit [N];
   logic [4:0]       ent_resv [N];
 
@@ -146,7 +154,10 @@ module sre_window
   assign chk_base = (head_valid && (head_seg == chk_seg)) ? base : '0;
   assign chk_open = ent_valid[chk_seg] & (ent_gen[chk_seg] == chk_gen);
   assign chk_err = ent_err[chk_seg];
-  assign chk_granted = !ent_first[chk_seg] & (chk_seq < ent_limit[chk_seg]) & (chk_seq >= chk_base);
+  // Once an ended neighbor stream has gone to the merge, no sequence of it is granted any more,
+  // although the limit still reads as if the stream were at its start
+  assign chk_granted = !ent_first[chk_seg] & !(ent_passed[chk_seg] & ent_eos[chk_seg])
+                     & (chk_seq < ent_limit[chk_seg]) & (chk_seq >= chk_base);
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -272,6 +283,8 @@ module sre_window
   logic             eos_next [N];
   logic             shrink [N];
   logic             close [N];
+  logic             ev_merged [N];
+  logic             release_entry [N];
   logic             regrant [N];
   logic             hdr_inc [N];
   logic             abort_inc [N];
@@ -360,6 +373,11 @@ module sre_window
       close[s] = (pass & (head_seg == 4'(s)) & (eos_next[s] | ent_first[s]))
                | (ent_passed[s] & eos_now[s]);
       scan_take[s] = scan_ok & (scan_seg == 4'(s)) & !scan_block[s] & (scan_amount != 5'd0);
+
+      // The entry goes once both its neighbor side and the merge are done with it
+      ev_merged[s] = merged_valid & (merged_seg == 4'(s)) & ent_valid[s];
+      release_entry[s] = (close[s] | (ent_passed[s] & (ent_eos[s] | ent_first[s])))
+                       & (ev_merged[s] | ent_merged[s]);
     end
   end
 
@@ -371,6 +389,7 @@ module sre_window
         ent_err[s] <= 1'b0;
         ent_eos[s] <= 1'b0;
         ent_passed[s] <= 1'b0;
+        ent_merged[s] <= 1'b0;
         ent_resv[s] <= '0;
       end
     end else begin
@@ -380,10 +399,14 @@ module sre_window
           ent_err[s] <= 1'b0;
           ent_eos[s] <= 1'b0;
           ent_passed[s] <= 1'b0;
+          ent_merged[s] <= 1'b0;
           ent_resv[s] <= '0;
         end else begin
-          if (close[s]) begin
+          if (release_entry[s]) begin
             ent_valid[s] <= 1'b0;
+          end
+          if (ev_merged[s]) begin
+            ent_merged[s] <= 1'b1;
           end
           if (pass && (head_seg == 4'(s))) begin
             ent_passed[s] <= 1'b1;
@@ -662,6 +685,13 @@ module sre_window
   assign grant_fast_seg = head_seg;
   assign msg_gen = ent_gen[msg_seg];
   assign msg_seq = ent_limit[msg_seg] - SEQ_W'(1);
+
+  // Errors for the merge, which reads the bit of the segment it is merging
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      seg_err[s] = ent_valid[s] & ent_err[s];
+    end
+  end
 
   // Status
   logic [4:0] valid_count;

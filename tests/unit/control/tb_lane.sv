@@ -296,6 +296,7 @@ module tb_lane #(
   // single stray, at once after the window with stray_after
   bit flood = 1'b0;
   bit stray_now = 1'b0;
+  logic [SIDE_W-1:0] extra_side[$];
   bit stray_after = 1'b0;
   int since_reset = -1;
   int flood_flits = 0;
@@ -321,6 +322,10 @@ module tb_lane #(
       stray_now = 1'b0;
     end else if (!rst_n) begin
       tx_seg = null;
+    end else if (tx_seg == null && extra_side.size() != 0) begin
+      nbr_in_valid <= 1'b1;
+      nbr_in_side <= extra_side.pop_front();
+      nbr_in_data <= 'x;
     end else begin
       if (tx_seg == null) begin
         if ($urandom % 4 != 0) begin
@@ -353,6 +358,7 @@ module tb_lane #(
   int egress_due[$];
   int egress_start = 8;
   int out_flits = 0;
+  bit egress_hold = 1'b0;
 
   always @(posedge clk) begin
     out_credit <= 1'b0;
@@ -360,7 +366,7 @@ module tb_lane #(
       if (egress_start > 0) begin
         out_credit <= 1'b1;
         egress_start--;
-      end else if (egress_due.size() != 0 && egress_due[0] <= cycle) begin
+      end else if (!egress_hold && egress_due.size() != 0 && egress_due[0] <= cycle) begin
         void'(egress_due.pop_front());
         out_credit <= 1'b1;
       end
@@ -676,6 +682,52 @@ module tb_lane #(
       end
       if (order_q.size() != 0) begin
         $display("ERROR: %0d segments left after the link error", order_q.size());
+        errors++;
+      end
+    end
+
+    // A neighbor chunk for a segment whose neighbor side is already done while its local
+    // stream still merges (egress held): first a first-hop segment, then one whose neighbor
+    // stream has ended. Each chunk is above the highest granted, so it is dropped and counted
+    // and its segment closes with err.
+    for (int variant = 0; variant < 2; variant++) begin
+      segment_c late;
+      int drops_before;
+      int errors_before;
+      int flits_before;
+      int s;
+      s = 12 + variant;
+      drops_before = mirror[LREG_NBR_DROPS];
+      errors_before = mirror[LREG_SEG_ERRORS];
+      flits_before = out_flits;
+      egress_hold = 1'b1;
+      gens[s] = !gens[s];
+      late = new_segment(s, gens[s], 600, variant * 8, variant == 0);
+      late.expect_err = 1'b1;
+      add_segment(late);
+      start = cycle;
+      while (out_flits - flits_before < 8 && cycle - start < 2000) begin
+        @(negedge clk);
+      end
+      repeat (60) @(negedge clk);
+      if (order_q.size() != 1 || mirror[LREG_STATUS][9:5] != 5'd1) begin
+        $display("ERROR: late chunk %0d: %0d segments left, %0d open before the chunk", variant,
+                 order_q.size(), mirror[LREG_STATUS][9:5]);
+        errors++;
+      end
+      extra_side.push_back(make_side(1'b1, s, gens[s], variant, 1'b0, 1'b1, 1'b0, 4));
+      repeat (40) @(negedge clk);
+      egress_hold = 1'b0;
+      start = cycle;
+      while (order_q.size() != 0 && cycle - start < 20000) begin
+        @(negedge clk);
+      end
+      repeat (100) @(negedge clk);
+      if (order_q.size() != 0 || mirror[LREG_NBR_DROPS] != drops_before + 1
+          || mirror[LREG_SEG_ERRORS] != errors_before + 1 || mirror[LREG_STATUS][9:5] != 0) begin
+        $display("ERROR: late chunk %0d: %0d left, nbr drops %0d, errors %0d, %0d open", variant,
+                 order_q.size(), mirror[LREG_NBR_DROPS] - drops_before,
+                 mirror[LREG_SEG_ERRORS] - errors_before, mirror[LREG_STATUS][9:5]);
         errors++;
       end
     end

@@ -20,6 +20,9 @@ module tb_window;
   logic [SIDE_W-1:0] hdr_side;
   logic              hdr_take;
   logic              nbr_credit = 1'b0;
+  logic              merged_valid = 1'b0;
+  logic [3:0]        merged_seg = '0;
+  logic [15:0]       seg_err;
 
   // Internal nets
   logic             chk_open, chk_err, chk_granted, chk_arrived, chk_slot_valid;
@@ -92,6 +95,7 @@ module tb_window;
     .nbr_valid(nbr_valid), .nbr_side(nbr_side), .nbr_credit(nbr_credit),
     .grant_set(grant_set), .grant_clear(grant_clear), .grant_fast(grant_fast),
     .grant_fast_seg(grant_fast_seg), .msg_seg(msg_seg), .msg_gen(msg_gen), .msg_seq(msg_seq),
+    .merged_valid(merged_valid), .merged_seg(merged_seg), .seg_err(seg_err),
     .open_count(open_count), .busy(window_busy)
   );
 
@@ -446,17 +450,28 @@ module tb_window;
     end
   end
 
-  // Merge stub: takes the neighbor stream with four credits and checks it per segment
+  // Merge stub: takes the neighbor stream with four credits and checks it per segment; it
+  // closes each segment a few cycles after the stream's last flit, in order
   int credit_due[$];
+  int merged_due[$];
+  int merged_due_seg[$];
 
   always @(posedge clk) begin
     nbr_credit <= 1'b0;
+    merged_valid <= 1'b0;
     if (!rst_n || flush) begin
       credit_due.delete();
+      merged_due.delete();
+      merged_due_seg.delete();
     end else begin
       if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
         nbr_credit <= 1'b1;
+      end
+      if (merged_due.size() != 0 && merged_due[0] <= cycle) begin
+        void'(merged_due.pop_front());
+        merged_valid <= 1'b1;
+        merged_seg <= 4'(merged_due_seg.pop_front());
       end
       if (nbr_valid) begin
         credit_due.push_back(cycle + 1 + ($urandom % 3));
@@ -464,6 +479,18 @@ module tb_window;
       end
     end
   end
+
+  function automatic void stream_end(stream_c st);
+    int due;
+    due = cycle + 2 + ($urandom % 6);
+    if (merged_due.size() != 0 && merged_due[$] >= due) begin
+      due = merged_due[$] + 1;
+    end
+    st.done = 1'b1;
+    merged_due.push_back(due);
+    merged_due_seg.push_back(st.seg);
+    void'(order_q.pop_front());
+  endfunction
 
   task automatic check_flit();
     stream_c st;
@@ -483,8 +510,7 @@ module tb_window;
         $display("ERROR cycle %0d: first-hop flit %h for segment %0d", cycle, nbr_side, st.seg);
         errors++;
       end
-      st.done = 1'b1;
-      void'(order_q.pop_front());
+      stream_end(st);
       return;
     end
     if (got.err) begin
@@ -493,8 +519,7 @@ module tb_window;
         $display("ERROR cycle %0d: unexpected cut %h on stream %0d", cycle, nbr_side, st.id);
         errors++;
       end
-      st.done = 1'b1;
-      void'(order_q.pop_front());
+      stream_end(st);
       return;
     end
     // Position of this flit in the stream
@@ -521,8 +546,7 @@ module tb_window;
         $display("ERROR cycle %0d: stream %0d ended without err", cycle, st.id);
         errors++;
       end
-      st.done = 1'b1;
-      void'(order_q.pop_front());
+      stream_end(st);
     end
   endtask
 

@@ -53,9 +53,10 @@ module tb_merge_path #(
     .clk(clk), .rst_n(rst_n), .flush(flush),
     .nbr_valid(in_valid[1]), .nbr_data(in_data[1]), .nbr_side(in_side[1]), .nbr_credit(credit[1]),
     .loc_valid(in_valid[0]), .loc_data(in_data[0]), .loc_side(in_side[0]), .loc_credit(credit[0]),
-    .hold(hold),
+    .hold(hold), .seg_err(16'd0),
     .mrg_valid(mrg_valid), .mrg_pair_valid(mrg_pair_valid), .mrg_data(mrg_data), .mrg_last(mrg_last),
-    .mrg_err(mrg_err), .mrg_seg(mrg_seg), .mrg_gen(mrg_gen), .busy(merge_busy)
+    .mrg_err(mrg_err), .mrg_seg(mrg_seg), .mrg_gen(mrg_gen), .close_valid(), .close_seg(),
+    .busy(merge_busy)
   );
 
   sre_merge_add #(.MERGE_WIDTH(MERGE_WIDTH)) u_add (
