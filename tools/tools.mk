@@ -27,3 +27,12 @@ pnr_try = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1
 
 # Versions for tools/README.rst
 tool_versions = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
+
+# Simulator runs of the project's own checks
+SIM_THREADS := 4
+
+# sim_run FILE_LIST TOP LOG OPTIONS: four-state run of a file list, cell timing off
+sim_run = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) $(4) > $(3) 2>&1
+
+# sim_activity FILE SCOPE FROM_PS: options that write a scope's activity as SAIF from a time on
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
