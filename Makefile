@@ -207,3 +207,4 @@ check-flow-fails: $(BUILD)/sre_lane/3_place.odb
 
 clean-build:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+include scripts/checks.mk

@@ -25,7 +25,11 @@ foreach lib $::env(MACRO_SLOW_LIBS) {
     read_liberty $lib
 }
 if {$level eq "larvikite_sre"} { read_liberty $::env(LANE_SLOW_LIB) }
-read_db $::env(IR_DB)
+if {[file extension $::env(IR_DB)] eq ".def"} {
+    read_def $::env(IR_DB)
+} else {
+    read_db $::env(IR_DB)
+}
 read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 if {[$block getName] ne $level} { error "ir_map: $::env(IR_DB) holds [$block getName], not $level" }
@@ -52,6 +56,9 @@ if {[info exists ::env(INSTANCE_POWER)] && $::env(INSTANCE_POWER) ne ""} {
     set estimate 0
 }
 set default_activity 0.2
+if {[info exists ::env(IR_CASE)] && $::env(IR_CASE) ne ""} {
+    source $::env(IR_CASE)
+}
 if {$estimate} {
     set_power_activity -global -activity $default_activity
 }
@@ -107,6 +114,7 @@ if {$level eq "larvikite_sre"} {
     source $::env(FLOW_DIR)/larvikite_sre/bumps.tcl
 }
 set results {}
+set status PASS
 foreach net {VDD VSS} {
     set volts [expr {$net eq "VDD" ? $supply : 0.0}]
     set_pdnsim_net_voltage -net $net -voltage $volts
@@ -130,8 +138,21 @@ foreach net {VDD VSS} {
     }
     set percent [expr {100.0 * $worst / $supply}]
     dict set results $net [list $worst $percent]
-    puts [format "ir_map: %s %s worst drop %.2f mV, %.3f%% of %.2f V (level's share %.1f%%)" \
-        $level $net [expr {$worst * 1e3}] $percent $supply [dict get $limits $level]]
+    set verdict [expr {$percent <= [dict get $limits $level] ? "PASS" : "FAIL"}]
+    puts [format "ir_map: %s %s worst drop %.2f mV, %.3f%% of %.2f V (level's share %.1f%%) %s" \
+        $level $net [expr {$worst * 1e3}] $percent $supply [dict get $limits $level] $verdict]
+    if {$verdict eq "FAIL"} { set status FAIL }
+
+    # Drops of the two levels add
+    if {$level eq "larvikite_sre"} {
+        if {![regexp "\"$net\": .\"worst_mv\": \[0-9.\]+, \"worst_pct\": (\[0-9.eE+-\]+)" $lane_text -> lane_percent]} {
+            error "ir_map: no $net drop in $::env(LANE_IR)"
+        }
+        set both [expr {$percent + $lane_percent}]
+        set verdict [expr {$both <= 3.0 ? "PASS" : "FAIL"}]
+        puts [format "ir_map: %s both levels %.3f%% (at most 3%%) %s" $net $both $verdict]
+        if {$verdict eq "FAIL"} { set status FAIL }
+    }
 }
 
 # Feed points for the sign-off configuration's [power] table
@@ -168,3 +189,5 @@ puts $channel [join $entries ",\n"]
 puts $channel "  }"
 puts $channel "}"
 close $channel
+puts "ir_map: $level $status[expr {$estimate ? " (estimate)" : ""}]"
+if {$status ne "PASS"} { exit 1 }

@@ -2,10 +2,14 @@
 include = "signoff/sre_lane.limits.toml"
 design = "designs/sre_lane.json"
 
+# Build folder of the layout under judgment (-D build=... for another)
+[vars]
+build = "build"
+
 [files]
-synth = "build/sre_lane/synth/sre_lane.v"
-def = "build/sre_lane/6_final.def"
-gds = "build/sre_lane/6_final.gds"
+synth = "$build/sre_lane/synth/sre_lane.v"
+def = "$build/sre_lane/6_final.def"
+gds = "$build/sre_lane/6_final.gds"
 
 [[mode]]
 name = "func"
