@@ -125,6 +125,16 @@ sre_lane
      - 0 (deck)
      - IR 0.274%; every check but mutants passes
      - ``lane_route_signoff.rst`` (run 12)
+   * - L11
+     - commit d565852 (tracker entry held until the merge closes it), L9's flow
+     - sign-off
+     - +37.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 37,785 placed (29,638 synthesis); 234.8 x 117.7 um, 55.5%; IR 0.342%
+     - whole sign-off: every check but mutants (24 of 30) passes
 
 larvikite_sre
 =============
