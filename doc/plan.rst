@@ -38,7 +38,7 @@ Names
    * - modes
      - ``func`` and ``shift`` (scan shift, every clock at 10.0 ns)
    * - sizing parameter
-     - ``MERGE_WIDTH``, pairs merged per cycle, 2 to 4, set to 4
+     - ``MERGE_WIDTH``, pairs merged per cycle, 2 to 4, set to 2 after trial synthesis
    * - SRAM
      - ``fakeram7_64x256`` behind ``sre_sram_64x256``, six per lane
    * - wrappers
@@ -140,7 +140,11 @@ Throughput
 
 A flit carries four pairs and a chunk at most 16 flits, with the header on the first
 flit's sideband. A full chunk therefore costs 16 link cycles, and a lane fed on both links
-merges two 64-pair chunks in 32 cycles at ``MERGE_WIDTH`` = 4. When one stream is empty or
+would merge two 64-pair chunks in 32 cycles at ``MERGE_WIDTH`` = 4. Trial synthesis put the
+lane at 35,700 cells at width 4 and 28,900 at width 2, so the lane is built at 2, the width
+that comes nearest the 24,000-cell estimate, and merges two 64-pair chunks in 64 cycles.
+A lane then sends at most one result flit every two cycles, and the egress FIFOs are sized
+for that rate. When one stream is empty or
 its keys all lie below the other's, the merge takes one link's flits at one per cycle, so
 each link, each memory and each prefetch queue must sustain one flit per cycle on its own.
 On average each memory then sees half a write and half a read per cycle. The goal is at
@@ -206,8 +210,12 @@ Lane
 
 At 24,000 cells, a quarter of them scan flops of 0.36 um2 and the rest about 0.1 um2,
 the lane's cells take about 4,000 um2. With 9,337 um2 of SRAM at 53% utilization the
-core is about 25,100 um2, which as a 2:1 rectangle is about 224 x 112 um. The trial
-synthesis sets the exact size (see Sizes below).
+core is about 25,100 um2, which as a 2:1 rectangle is about 224 x 112 um. The flow sizes the
+core from the synthesized netlist instead: cells after the scan swap (about 5,100 um2), the
+SRAMs and about 2,650 taps at 53%, snapped to rows and sites, which gives 234.8 x 117.7 um
+for the lane at ``MERGE_WIDTH`` = 2 (55.5% once the tree, repair buffers and hold buffers are
+in). The two SRAMs of a stack stand 0.96 um (20 M4 pitches) apart with a 6 um keep-out, so
+that the pins at the stack's joint and beside each pin field can be routed.
 
 All lane signal pins lie on one long edge, the band edge, in data-flow order from west
 to east: neighbor ingress and credits, local ingress, register and scan, result flits.
@@ -221,11 +229,13 @@ Top
 The top is a 2:1 rectangle. Lanes 0 to 3 form the south row (orientation R0) and lanes 4
 to 7 the north row (MX), so every lane's pin edge faces the horizontal band between the
 rows. Channels between lanes in a row are at most 10 um. With lanes of 224 x 112 um the
-rows are about 926 um long, the die about 936 x 468 um and the band about 230 um high.
+rows would be about 926 um long, the die about 936 x 468 um and the band about 230 um high.
+The lanes as built give a die of 977.9 x 489.0 um with 9.98 um channels and a band 243.8 um
+high.
 
 The band carries the top's logic and its horizontal buses: about 2,300 neighbor ingress
 wires from the west and 2,300 result wires to the east, against about 14,000 horizontal
-tracks on M2, M4 and M6 over 230 um. Local ingress, register and test signals reach the
+tracks on M2, M4 and M6 over the band. Local ingress, register and test signals reach the
 band vertically on M7 over the lanes. The neighbor stages sit at the west end of the
 band, the crossbar and port registers at the east end, the register port and power
 controller in the middle.
@@ -311,5 +321,5 @@ Budgets
      - at most 6 cycles
      - slot's last read to the ``nbr_credit`` pins: two cycles in the lane, one repeater stage for the far lanes, the west-edge output register
    * - lane ports
-     - 300 ps outside the lane
-     - each lane port's other register sits in the band next to the lane's pin, so 300 ps covers its clock-to-output and the band wire and leaves 562 ps inside the lane
+     - inputs arrive at 444.5 ps, outputs are due by 355.6 ps
+     - each lane port's other register sits in the band next to the lane's pin; inputs get half the period outside the lane, outputs 60% of it, and the rest (417 ps for inputs, 329 ps for outputs, after uncertainty) is inside the lane
