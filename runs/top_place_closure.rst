@@ -41,3 +41,12 @@ meet it with 101 ps to spare. Placement adds about 44,000 buffers on the band's 
 so the placed top holds about 103,000 cells against 53,399 from synthesis. The overflow must
 reach zero before detailed routing, and the grant path into the FIFO read pointers
 (+4.4 ps) has little margin.
+
+.. image:: ../doc/images/larvikite_sre_place.png
+   :width: 600
+   :alt: placed top: lanes in two rows, the band between them with its placement regions
+
+The picture of run T12, drawn by ``scripts/layout_image.tcl`` at 1.2 um a pixel, shows
+the lanes in two rows facing the band, the neighbor pins on the west edge, the egress region
+and pins at the east edge, the local pins under the south lanes and the regions of the edge
+stages; at this scale the cells themselves are too small to show.
