@@ -89,6 +89,23 @@ set_output_delay {*}$reg_clock_at -min 0 [get_ports {scan_out[23]}]
 # and the output's budget into the path, so the bound adds both to the period. No clock
 # edge launches an assertion, so none of these paths takes a hold check.
 set reset_in [expr {ceil(0.40 * $period)}]
+
+# With the tree built, each reset's input delay counts from the mean clock arrival and
+# the bound below ignores clock latency, so the bound takes that mean in too (the latest
+# of the loaded corners where there are several).
+proc latest_mean_arrival {clock} {
+    if {![catch {mean_clock_arrival $clock} mean]} { return $mean }
+    set latest 0.0
+    foreach scene [sta::scenes] {
+        set latest [expr {max($latest, [mean_clock_arrival $clock [$scene name]])}]
+    }
+    return $latest
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set reset_latency [latest_mean_arrival clk]
+set reg_reset_latency [latest_mean_arrival reg_clk]
 set_input_delay {*}$clock_at -max $reset_in [get_ports rst_n]
 set_input_delay {*}$clock_at -min 0 [get_ports rst_n]
 set_input_delay {*}$reg_clock_at -max 2000 [get_ports reg_rst_n]
@@ -97,22 +114,22 @@ set_input_delay {*}$reg_clock_at -min 0 [get_ports reg_rst_n]
 set core_sync_pins [get_pins {u_core_reset_sync.u_stage1/SETN u_core_reset_sync.u_stage2/RESETN}]
 set core_reset_ends [concat $core_sync_pins [get_ports {nbr_in_ready* nbr_credit_valid* loc_in_ready* egr_valid*}]]
 # Core reset onto its synchronizer, one period from the pin
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_sync_pins [expr {$period + $reset_in}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_sync_pins [expr {$period + $reset_in + $reset_latency}]
 # Core reset forcing the west handshake outputs low, one period from pin to pin
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {nbr_in_ready* nbr_credit_valid*}] \
-    [expr {$period + $reset_in + 400}]
+    [expr {$period + $reset_in + 400 + $reset_latency}]
 # Core reset forcing loc_in_ready low, one period from pin to pin
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports loc_in_ready*] [expr {$period + $reset_in + 355}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports loc_in_ready*] [expr {$period + $reset_in + 355 + $reset_latency}]
 # Core reset forcing egr_valid low, one period from pin to pin
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports egr_valid*] [expr {$period + $reset_in + 260}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports egr_valid*] [expr {$period + $reset_in + 260 + $reset_latency}]
 # Core reset assertion, launched by no clock edge
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_ends
 
 set reg_sync_pins [get_pins {u_reg_reset_sync.u_stage1/SETN u_reg_reset_sync.u_stage2/RESETN}]
 # Register port reset onto its synchronizer, one period from the pin
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to $reg_sync_pins [expr {$reg_period + 2000}]
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to $reg_sync_pins [expr {$reg_period + 2000 + $reg_reset_latency}]
 # Register port reset forcing reg_ack low, one period from pin to pin
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] [expr {$reg_period + 2000 + 2000}]
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] [expr {$reg_period + 2000 + 2000 + $reg_reset_latency}]
 # Register port reset assertion, launched by no clock edge
 set_false_path -hold -from [get_ports reg_rst_n] -to [concat $reg_sync_pins [get_ports reg_ack]]
 

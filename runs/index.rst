@@ -275,3 +275,33 @@ clock tree), so its figures are estimates until the lane views come from a route
      - -
      - -
      - ``top_place_closure.rst``
+   * - F
+     - inclusive regions adopt repair cells, corner density caps, moved and sized clock gates, HB hold cells
+     - clock tree
+     - -55.7
+     - -0.21
+     - +12.5 / +9.2
+     - 420
+     - -
+     - 108,582 placed
+     - ``top_cts.rst``
+   * - F
+     - repair on routed estimates
+     - global route
+     - -147.3
+     - -7.3
+     - +37.8 / +0.2
+     - 1,783
+     - -
+     - 161,697
+     - ``top_cts.rst``
+   * - I
+     - each port's registers at the middle of its pins
+     - global route
+     - -136.4
+     - -7.2
+     - +15.5 / +10.0
+     - 63
+     - -
+     - -
+     - ``top_cts.rst``

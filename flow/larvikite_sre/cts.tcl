@@ -28,6 +28,35 @@ if {$port_loads != 1 || $buffer_loads > $scan_enable_fanout} {
     }
 }
 
+# Clock gates beside their registers
+# Placement leaves each gate near the logic of its enable, up to 80 um from the registers
+# it drives, and the one-input clock gate then drives that wire alone (200 ps of slew at
+# the registers). Each gate moves to the middle of its loads, and the tree may size it.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+    }
+    if {!$loads} continue
+    $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+    incr moved
+}
+puts "clock gates: $moved moved to their loads"
+adopt_region_cells
+detailed_placement
+unset_dont_use $clock_gate_sizes
+
 # Tree
 # clk comes in at the north edge and reaches the band through one trunk. The lanes' clock
 # pins sit behind their clock gates in u_power, and the lane views give the insertion
@@ -35,22 +64,31 @@ if {$port_loads != 1 || $buffer_loads > $scan_enable_fanout} {
 # then balanced to the lanes' registers, not to the lane pins. reg_clk gets its own tree.
 build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 global_connect
+adopt_region_cells
 detailed_placement
 
 # Budgets from the tree
-# With the tree built the port delays count from the registers' mean clock arrival.
+# With the tree built the port delays count from the registers' mean clock arrival. The
+# reset bounds take that mean as a number, so the constraints are read once the clock
+# wires have parasitics.
 set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc_strict $::env(SDC_FUNC)
 report_corners 4_cts_tree
 
 # Repair at both corners
-# The scan enable is left free so that shift paths get hold repair too.
-unset_case_analysis [get_ports [list $scan_enable test_mode]]
+# Setup is repaired in function. A free scan enable would time its 977 um tree in one
+# core cycle, which misses by 600 ps and keeps hold repair from running. Hold is then
+# repaired in function and once more with the scan enable free, for the shift paths.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
+adopt_region_cells
 detailed_placement
 check_placement
 

@@ -20,6 +20,7 @@ write_spef $spef
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
+read_sdc_strict $::env(SDC_FUNC)
 check_constraints
 report_corners 6_final
 report_lane_clocks 6_final

@@ -87,6 +87,7 @@ foreach blockage $corner_blockages { odb::dbBlockage_destroy $blockage }
 estimate_parasitics -placement
 buffer_ports
 repair_design
+adopt_region_cells
 detailed_placement
 
 # Setup repair in functional mode: the stage wires across the band are long enough that
@@ -94,6 +95,7 @@ detailed_placement
 set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
 estimate_parasitics -placement
 repair_timing -setup
+adopt_region_cells
 detailed_placement
 unset_case_analysis [get_ports [list $scan_enable test_mode]]
 check_placement

@@ -19,6 +19,7 @@ write_spef $spef
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
+read_sdc_strict $::env(SDC_FUNC)
 report_corners 5_2_route_extracted
 
 # Repair and route again where setup misses or hold has less than its margin left

@@ -74,15 +74,21 @@ set scan_row_pitch 10.0
 # clock wire is almost three times as resistive. Skew is bounded so that every port
 # register stays within 30 ps of the mean arrival that the port budgets count from.
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx2_ASAP7_75t_L
+    ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
 set clock_max_skew 30
 set lane_clock_pin clk
 set scan_enable_fanout 64
 
-# Timing repair after the tree, in ps
+# Timing repair after the tree, in ps. The inputs' minimum delay is 0 from the mean clock
+# arrival, so thousands of input registers need delay for hold: the kit's hold cells do
+# that in a third of the cells that buffers take.
 set setup_margin 10
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Fill: plain fillers of each threshold
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

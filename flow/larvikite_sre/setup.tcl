@@ -82,7 +82,9 @@ proc track_pattern {layer_name} {
 proc report_lane_clocks {name} {
     set file $::env(RESULTS)/$name.lanes.rpt
     set channel [open $file w]
-    puts $channel [format "mean arrival at the top's clk registers %.1f ps" [mean_clock_arrival clk]]
+    foreach scene [sta::scenes] {
+        puts $channel [format "%s: mean arrival at the top's clk registers %.1f ps" [$scene name] [mean_clock_arrival clk [$scene name]]]
+    }
     foreach lane [lane_instances] {
         set pin [get_pins [$lane getName]/$::lane_clock_pin]
         puts $channel [format "%s/%s arrival %.1f ps" [$lane getName] $::lane_clock_pin [get_property $pin arrival_max_rise]]
@@ -93,4 +95,31 @@ proc report_lane_clocks {name} {
         report_clock_latency -clocks clk -scenes [$scene name] -include_internal_latency >> $file
     }
     puts "$name: lane clocks in $file"
+}
+
+# Cells that repair or the tree put inside a region join it. A region keeps every other
+# cell out, so legalizing would push them to its edge, where buffers of the region's own
+# nets piled up along the egress region's west face and overflowed global routing.
+proc adopt_region_cells {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        foreach entry $boxes {
+            lassign $entry region xl yl xh yh
+            if {$x >= $xl && $x < $xh && $y >= $yl && $y < $yh} {
+                $region addInst $inst
+                incr adopted
+                break
+            }
+        }
+    }
+    puts "regions: $adopted cells joined the region they stand in"
 }
