@@ -11,14 +11,3 @@ proc repair_routed {rules setup_margin hold_margin rounds} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules]
 }
-
-# Global route that returns the overflow in tracks from the router's summary line
-proc route_overflow {args} {
-    utl::teeStringBegin
-    global_route {*}$args
-    set log [utl::teeStringEnd]
-    if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $log -> edges tracks]} {
-        return $tracks
-    }
-    return 0
-}

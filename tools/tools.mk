@@ -5,6 +5,7 @@ SYNTH_THREADS := 4
 
 # Stage steps that use the router's own options
 export PNR_HOOKS := tools/pnr_hooks.tcl
+export TOP_PNR_HOOKS := tools/top_hooks.tcl
 
 # synth_run TOP FILE_LIST SDC OUT_DIR
 synth_run = env SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(4)/synth.run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(4)/synth.log 2>&1 \
