@@ -31,8 +31,10 @@ if {[llength $corners] == 1} {
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
-if {[info exists ::env(PNR_HOOKS)]} {
-    source $::env(PNR_HOOKS)
+foreach hooks {PNR_HOOKS TOP_PNR_HOOKS} {
+    if {[info exists ::env($hooks)]} {
+        source $::env($hooks)
+    }
 }
 
 proc read_constraints {} {

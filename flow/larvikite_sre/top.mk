@@ -69,7 +69,7 @@ image-larvikite_sre: $(TOP_DIR)/larvikite_sre_place.png
 # database, each from the one before
 TOP_SDC := constraints/larvikite_sre.sdc
 TOP_STAGE_INPUTS := $(addprefix $(FLOW_DIR)/larvikite_sre/,setup.tcl settings.tcl) $(TOP_SDC) \
-	$(FLOW_LIB) $(PNR_HOOKS) $(LANE_LEF) $(LANE_TIMING)
+	$(FLOW_LIB) $(PNR_HOOKS) $(TOP_PNR_HOOKS) $(LANE_LEF) $(LANE_TIMING)
 
 define top_stage
 $(TOP_DIR)/$(2).stamp: $(TOP_DIR)/$(1).odb $(FLOW_DIR)/larvikite_sre/$(2).tcl $(TOP_STAGE_INPUTS) FORCE
