@@ -50,6 +50,8 @@ module sre_egress
 );
 
   localparam int FLIT_W = DATA_W + SIDE_W;
+  localparam int FLIT_SLICES = 8;
+  localparam int SLICE_W = (FLIT_W + FLIT_SLICES - 1) / FLIT_SLICES;
   localparam logic [3*LANES-1:0] HOP_RESET = 24'hFAC688;
 
   logic [LANES*PORTS-1:0]    route;
@@ -357,13 +359,49 @@ module sre_egress
 
     always_comb begin
       select_lane = '0;
-      select_flit = '0;
       for (int l = 0; l < LANES; l++) begin
         if (select_q[l]) begin
           select_lane = select_lane | 3'(l);
-          select_flit = select_flit | head[FLIT_W*l +: FLIT_W];
         end
       end
+    end
+
+    // Each slice of the flit mux takes its select from its own copy of the pick registers.
+    // One copy would drive 281 gates spread over the port's pins, which misses the clock.
+    for (genvar s = 0; s < FLIT_SLICES; s++) begin : g_slice
+      localparam int LOW = s * SLICE_W;
+      localparam int WIDTH = (LOW + SLICE_W > FLIT_W) ? FLIT_W - LOW : SLICE_W;
+
+      logic             took_q;
+      logic [LANES-1:0] take_pick_q;
+      logic [LANES-1:0] keep_pick_q;
+      logic [LANES-1:0] select;
+      logic [WIDTH-1:0] flit;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n_q) begin
+          took_q <= 1'b0;
+          take_pick_q <= '0;
+          keep_pick_q <= '0;
+        end else begin
+          took_q <= take;
+          take_pick_q <= take_pick;
+          keep_pick_q <= keep_pick;
+        end
+      end
+
+      assign select = took_q ? take_pick_q : keep_pick_q;
+
+      always_comb begin
+        flit = '0;
+        for (int l = 0; l < LANES; l++) begin
+          if (select[l]) begin
+            flit = flit | head[FLIT_W*l + LOW +: WIDTH];
+          end
+        end
+      end
+
+      assign select_flit[LOW +: WIDTH] = flit;
     end
 
     // Next pick, for both outcomes of this cycle. If the port register takes the picked flit,
