@@ -166,6 +166,44 @@ image-sre_lane: $(LANE)/sre_lane.png
 signoff-sre_lane: route-sre_lane gds-sre_lane
 	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane_full -j 8
 
+# Hand-off views of the top, each corner in a session of its own
+TOP_VIEWS_DIR := $(TOP_DIR)/views
+$(TOP_VIEWS_DIR)/views.stamp: $(TOP_DIR)/6_final.odb $(FLOW_DIR)/larvikite_sre/views.tcl $(TOP_STAGE_INPUTS) FORCE
+	$(call stamp,$^,$(FAST_LIBS) $(TYPICAL_LIBS) $(LANE_VIEW_CORNERS))
+
+$(TOP_VIEWS_DIR)/larvikite_sre.lef: $(TOP_VIEWS_DIR)/views.stamp
+	@mkdir -p $(TOP_VIEWS_DIR)
+	for corner in $(LANE_VIEW_CORNERS); do \
+		env VIEW_CORNER=$$corner VIEWS=$(TOP_VIEWS_DIR) SDC_FUNC=$(TOP_SDC) $(call pnr_run,larvikite_sre,views) || exit 1; \
+		mv $(TOP_DIR)/views.log $(TOP_VIEWS_DIR)/views_$$corner.log; done
+
+.PHONY: views-larvikite_sre handoff signoff
+views-larvikite_sre: $(TOP_VIEWS_DIR)/larvikite_sre.lef
+
+# Hand-off set of each level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in
+# build/handoff, copied from the views and final databases
+HANDOFF := $(BUILD)/handoff
+handoff: gds-sre_lane views-sre_lane gds-larvikite_sre views-larvikite_sre
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sre_lane $(HANDOFF)/larvikite_sre
+	cp $(LANE)/6_final.gds $(HANDOFF)/sre_lane/sre_lane.gds
+	cp $(addprefix $(LANE_VIEWS_DIR)/,sre_lane.lef sre_lane.v sre_lane.spef sre_lane.sdc) \
+		$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS_DIR)/sre_lane_$(corner).lib) $(HANDOFF)/sre_lane/
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/larvikite_sre/larvikite_sre.gds
+	cp $(addprefix $(TOP_VIEWS_DIR)/,larvikite_sre.lef larvikite_sre.v larvikite_sre.spef larvikite_sre.sdc) \
+		$(foreach corner,$(LANE_VIEW_CORNERS),$(TOP_VIEWS_DIR)/larvikite_sre_$(corner).lib) $(HANDOFF)/larvikite_sre/
+	cd $(HANDOFF) && sha256sum */* > MANIFEST.sha256
+
+# Whole sign-off: every level from the committed files to GDS and views, the sign-off
+# command on each level one after the other, then the project's own checks. Every part
+# runs even when one before it fails; the target fails if any did.
+signoff: handoff
+	status=0; \
+	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane -j 8 || status=1; \
+	signoff run signoff/larvikite_sre.toml --out $(BUILD)/signoff/larvikite_sre -j 4 || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
+
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 pdn: $(foreach level,$(LEVELS),pdn-$(level))
