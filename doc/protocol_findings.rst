@@ -8,7 +8,7 @@ chunk slot for each sequence it grants, so the upstream lane can never send a
 chunk that has nowhere to go. This text gives the rules that the Murphi models
 in model/ made us fix, the window tracker pipeline that the RTL is to follow,
 and each counterexample as a bench case. The models and their limits are
-described in model/README.rst.
+described in Protocol models, sections Checks and Not modeled.
 
 Credits in normal operation
 ---------------------------
@@ -54,18 +54,31 @@ is open, the segment enters the error state:
 
 1. Its unfilled reservations return to the pool at once. Its filled slots are
    released by the merge, which discards them in order.
-2. The lane sends one credit message naming the largest sequence (4095) for
-   the segment, using no slot. The upstream lane then drains the rest of the
-   stream at full rate.
-3. Every later chunk of the segment is discarded on arrival and takes no slot.
-   The tracker entry stays until the stream's ``eos`` is seen, also when it
-   comes on the last flit of a dropped chunk. The lane reads ``eos`` and
-   ``eop`` of a dropped chunk's flits for this purpose.
-4. When the segment is the merge's oldest and both its stream ends have been
-   seen, it closes and the packer sends it downstream with ``err`` set.
+2. Every later chunk of the segment is discarded on arrival and takes no slot.
+3. The lane grants the segment one chunk further for the chunk that was
+   dropped and for each one discarded later, using no slot. The upstream lane
+   then always holds a credit for its next chunk, or will once the chunks it
+   has sent have arrived, so it finishes the stream one chunk at a time.
+   Grants made since the segment's last credit message leave in one message,
+   and the stream's ``eos`` cancels a grant that has not left yet.
+4. When the segment is the merge's oldest, the merge discards what is left of
+   both streams and the packer sends it downstream with ``err`` set.
+5. The tracker entry stays until the stream's ``eos`` is seen, also when it
+   comes on the last flit of a dropped chunk, so that every chunk of the
+   stream is still counted. The lane reads ``eos`` and ``eop`` of a dropped
+   chunk's flits for this purpose. A later use of the segment number waits at
+   the local link until the entry is free.
+
+For example, with two credits a segment of five chunks has sequences 0 and 1
+granted, chunk 0 is merged and sequence 2 granted for its slot, and chunk 1
+arrives with a bad header. The segment fails and the lane grants sequence 3.
+Chunks 2 and 3 are discarded and raise the grant to 4 and 5. Chunk 4 carries
+``eos``, so the grant it would earn is never sent, and the entry is freed.
 
 Stopping the credits instead leaves the upstream lane holding chunks that it
-may not send, and nothing tells it to abandon them (case A below).
+may not send, and nothing tells it to abandon them (case A below). Granting
+only for the discarded chunks fails the same way when the chunk that failed
+used the upstream lane's last credit (case F below).
 
 A chunk whose segment number is not open, or is open in the other generation,
 is dropped and no segment changes state. In correct operation this happens
@@ -159,8 +172,8 @@ The bypasses and priorities are these:
    used (case E below).
 4. A released slot's credit has priority over every other grant. At most one
    credit message leaves per cycle. Grants from the free list (a newly opened
-   segment, or slots freed by ``eos``) and the single grant of an errored
-   segment wait for a cycle with no release.
+   segment, or slots freed by ``eos``) and the grants of an errored segment
+   wait for a cycle with no release.
 5. The free list is registered. A slot that stage 2 frees is granted from the
    next cycle on, so the credit unit and stage 2 never hand out one slot
    twice.
@@ -178,14 +191,36 @@ west-edge output register it reaches the pins within the six-cycle bound.
 Where the RTL differs from the models
 -------------------------------------
 
-The lane RTL settled four points differently from the models. The interface
-specification follows the RTL. None of these variants was model-checked; each is
-covered by the lane's unit tests (``tests/unit/control``) and the top bench only.
+The lane RTL settled four points differently from the models as they were
+first written, and the interface specification follows the RTL. The first
+is now in both models. The other three were not model-checked and are
+covered by the lane's unit tests (``tests/unit/control``) and the top bench
+only.
 
 1. An errored segment is granted one chunk further for each dropped or
-   discarded chunk, instead of a single grant of sequence 4095. The neighbor
-   always holds one more credit than it has used, so it can finish its stream,
-   one chunk in flight at a time.
+   discarded chunk, instead of a single grant of sequence 4095 (section Errors
+   above). Both models now follow the RTL here, and the single grant is no
+   longer modeled. The message model also checks that the upstream lane can
+   always go on with an errored stream, and the models pass:
+
+   =========================  =====================================  =========  =======
+   run                        rule                                   states     seconds
+   =========================  =====================================  =========  =======
+   credit_link                per-chunk grants, entry kept to eos    3,209,074  122.1
+   credit_link_nofailgrant    no grant for the chunk that failed     277        0.0
+   window_pipe                per-chunk grants in the credit unit    42,464     9.1
+   =========================  =====================================  =========  =======
+
+   The two passing runs found no error, and ``credit_link_nofailgrant`` gives
+   case F below. The times are for two threads. We read the tracker and the
+   credit unit against the model and found them to agree. The tracker counts
+   a dropped or discarded chunk only while its entry is open in the chunk's
+   generation and before the stream's ``eos``. A header that cuts a kept
+   chunk of the same segment counts twice in one cycle, once for each chunk.
+   The stream's ``eos`` clears a pending grant, and the entry is freed once
+   the ``eos`` has arrived and the merge has closed the segment. The RTL also
+   counts the chunk that carries ``eos``, and clears that grant when the
+   ``eos`` flit arrives.
 2. Chunks of one segment are accepted in any order within the granted window,
    since each reservation way is indexed by sequence. The models send them in
    order, which the RTL also accepts.
@@ -215,11 +250,14 @@ A. Errored segment with its credits stopped (``credit_link_stop``).
    segment 2, the header of chunk 3 corrupted, then two good segments.
    With credits stopped the upstream lane sends its last credited chunk,
    waits for credit for the next sequence forever and never reaches the next
-   segment. Expected: after the drop the lane sends one credit message for
-   the segment with sequence 4095, discards chunks 4 and 5 without using a
-   slot, closes the segment downstream with ``err`` once chunk 5's ``eos``
-   arrives, and merges both later segments normally. The same case with
-   ``eos`` on the corrupted chunk itself must also close.
+   segment. Expected: after the drop the lane grants the segment one
+   sequence further for chunk 3 and one more for chunk 4, using no slot. It
+   discards chunks 4 and 5 without counting them or using a slot, closes the
+   segment downstream with ``err``, frees its entry once chunk 5's ``eos``
+   has arrived, and merges both later segments normally. The same case with
+   ``eos`` on the corrupted chunk itself must also close. The model's trace
+   is the two-chunk stream of case F, since the stopped credits and the
+   missing grant fail at the same point.
 
 B. Credit outliving its segment (``credit_link_nogen``, Larvikite-SRE design
    review, R3). Inputs: more than 16 segments so that numbers wrap. One use
@@ -263,3 +301,22 @@ E. Release meeting ``eos`` (``window_pipe_nocreditbypass``). Inputs: a
    segment after its ``eos`` reaches stage 2, and all 16 slots are free once
    the segment closes. The bench sweeps the gap between the last read and the
    ``eos`` request over 0 to 3 cycles, with and without a bad header.
+
+F. Failed chunk that used the last credit (``credit_link_nofailgrant``).
+   Inputs: ``CONFIG.credits`` = 1, a segment whose neighbor stream has two
+   chunks, then a later use of the same segment number. Chunk 0's first flit
+   fails a check (``pairs`` = 5, say), so the chunk is dropped. The bench's
+   neighbor model sends chunk 0 in the cycle after the grant of sequence 0
+   reaches it and chunk 1 in the cycle after the grant of sequence 1 does.
+   If the lane grants only for discarded chunks, the neighbor model holds
+   chunk 1 with no credit and nothing arrives to earn one. Expected:
+   ``NBR_DROPS`` rises by one, the lane's next credit message for the segment
+   names sequence 1 and no slot is taken for it, chunk 1 is discarded without
+   a count, the segment leaves downstream as a stream with ``err``, and the
+   later use of the number opens and merges normally once chunk 1's ``eos``
+   has arrived. All 16 slots are free at the end. A second run uses two
+   credits, a three-chunk stream and a bad chunk 1. The segment is not the
+   merge's oldest, and the local stream of the segment ahead of it is held
+   back, so chunk 0's slot is not freed before chunk 1 arrives. It must end
+   the same way, with the grant naming sequence 2. The interface specification bounds no errored grant's
+   latency, so the bench checks only that the grant comes.

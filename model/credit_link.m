@@ -6,7 +6,8 @@ const
   CREDITS       : 2;
   SLOTS         : 3;
   MAX_CHUNKS    : 3;
-  SEQ_MAX       : 3;
+  -- highest sequence a grant can name, reached by an errored segment
+  SEQ_MAX       : MAX_CHUNKS + CREDITS - 2;
   LINK_DEPTH    : 2;
   CREDIT_DEPTH  : 2;
   EPOCHS        : 3;
@@ -14,6 +15,7 @@ const
   -- rule variants, all true for the specified link
   USE_GENERATION : true;
   ERROR_DRAIN    : true;
+  FAILING_GRANT  : true;
   RESET_QUIET    : true;
 
   -- faults injected, each at most once per run
@@ -68,6 +70,8 @@ type
     eos_seen   : boolean;
     length     : ChunkCount;
     local_done : boolean;
+    pending    : boolean;
+    passed     : boolean;
   end;
 
   SlotState : enum { Free, Reserved, Full };
@@ -201,12 +205,37 @@ end;
 procedure fail_segment(n : Number);
 begin
   entry[n].state := Failed;
+  undefine entry[n].merged;
+  undefine entry[n].length;
   failed[entry[n].segment] := true;
   for k : SlotIndex do
     if slot[k].state != Free & slot[k].number = n then
       free_slot(k);
     end;
   end;
+end;
+
+-- a chunk of a known segment dropped by the checks, or discarded because the segment failed
+procedure drop_chunk(n : Number; eos : boolean);
+var was_failed : boolean;
+begin
+  was_failed := entry[n].state = Failed;
+  if entry[n].state = Open then
+    fail_segment(n);
+  endif;
+
+  -- The lane also counts the eos chunk, but cancels that grant when the eos arrives.
+  if eos then
+    entry[n].eos_seen := true;
+    entry[n].pending := false;
+    if entry[n].passed then
+      clear_entry(n);
+    endif;
+  elsif ERROR_DRAIN & !entry[n].eos_seen & (was_failed | FAILING_GRANT) then
+    assert entry[n].granted < SEQ_MAX "credit beyond the longest stream";
+    entry[n].granted := entry[n].granted + 1;
+    entry[n].pending := true;
+  endif;
 end;
 
 -- core reset, or the software flush out of the link-error state
@@ -418,6 +447,8 @@ begin
   entry[n].granted := -1;
   entry[n].eos_seen := false;
   entry[n].local_done := false;
+  entry[n].pending := false;
+  entry[n].passed := false;
   order[order_count] := n;
   order_count := order_count + 1;
   loc_next := loc_next + 1;
@@ -444,17 +475,17 @@ ruleset n : Number; chosen : SlotIndex do
   end;
 end;
 
+-- one message carries every chunk granted since the last one, using no slot
 ruleset n : Number do
-  -- with ERROR_DRAIN the whole sequence range is granted once, using no slot
-  rule "lane opens errored segment's credit"
-    ERROR_DRAIN
-    & entry[n].state = Failed
-    & !entry[n].eos_seen
-    & entry[n].granted < SEQ_MAX
+  rule "lane grants errored segment's credit"
+    entry[n].state = Failed
+    & entry[n].pending
+    & !link_error
+    & !quiet
     & credit_count < CREDIT_DEPTH
   ==>
   begin
-    entry[n].granted := SEQ_MAX;
+    entry[n].pending := false;
     send_grant(n);
   end;
 end;
@@ -499,17 +530,9 @@ begin
   elsif c.fault = Unreadable then
     link_error := true;
 
-  elsif c.fault = BadHeader then
-    if known & entry[n].state = Open then
-      fail_segment(n);
-    endif;
-    if known & c.eos then
-      entry[n].eos_seen := true;
-    endif;
-
-  elsif known & entry[n].state = Failed then
-    if c.eos then
-      entry[n].eos_seen := true;
+  elsif c.fault = BadHeader | (known & entry[n].state = Failed) then
+    if known then
+      drop_chunk(n, c.eos);
     endif;
 
   elsif found then
@@ -539,8 +562,8 @@ begin
   else
     -- only a chunk of a segment already in error may arrive uncredited
     assert failed[c.segment] "uncredited chunk";
-    if known & entry[n].state = Open then
-      fail_segment(n);
+    if known then
+      drop_chunk(n, c.eos);
     endif;
   endif;
 end;
@@ -575,20 +598,25 @@ begin
   entry[order[0]].local_done := true;
 end;
 
+-- An errored segment closes downstream at once, but with ERROR_DRAIN its entry stays
+-- until the neighbor eos, so that the rest of its stream is still counted.
 rule "segment closes"
   order_count > 0
   & entry[order[0]].local_done
   & ((entry[order[0]].state = Open
       & entry[order[0]].eos_seen
       & entry[order[0]].merged = entry[order[0]].length)
-     | (entry[order[0]].state = Failed
-        & (entry[order[0]].eos_seen | !ERROR_DRAIN)))
+     | entry[order[0]].state = Failed)
 ==>
 var n : Number;
 begin
   n := order[0];
   assert outstanding(n) = 0 "segment closes holding slots";
-  clear_entry(n);
+  if entry[n].state = Failed & ERROR_DRAIN & !entry[n].eos_seen then
+    entry[n].passed := true;
+  else
+    clear_entry(n);
+  endif;
   for i : 0..NUMBERS-2 do
     if i + 1 < order_count then
       order[i] := order[i+1];
@@ -645,6 +673,27 @@ invariant "merge in sequence"
     slot[k].state = Free | slot[k].seq >= entry[slot[k].number].merged
   endforall;
 
+-- the upstream lane can send the next chunk of an errored segment, or will be able to once
+-- the chunks and credits under way have arrived
+invariant "errored stream goes on"
+  link_error | quiet | reset_in_flight() | up_epoch != epoch
+  | up_segment = SEGMENTS | !up_started | !failed[up_segment]
+  | up_limit[number_of(up_segment)] >= up_next
+  | (exists i : 0..LINK_DEPTH-1 do
+       i < link_count & link[i].segment = up_segment
+     endexists)
+  | (entry[number_of(up_segment)].state = Failed
+     & entry[number_of(up_segment)].segment = up_segment
+     & entry[number_of(up_segment)].pending
+     & entry[number_of(up_segment)].granted >= up_next)
+  | (exists i : 0..CREDIT_DEPTH-1 do
+       i < credit_count
+       & credit[i].kind = Grant
+       & credit[i].number = number_of(up_segment)
+       & gen_match(credit[i].gen, gen_of(up_segment))
+       & credit[i].limit >= up_next
+     endexists);
+
 -- every chunk the upstream may still send has a reserved slot, unless its segment failed
 invariant "no overrun"
   reset_in_flight() | up_epoch != epoch
@@ -663,4 +712,5 @@ invariant "no overrun"
     endforall;
 
 liveness "every segment closes"
-  up_segment = SEGMENTS & loc_next = SEGMENTS & order_count = 0 & link_count = 0;
+  up_segment = SEGMENTS & loc_next = SEGMENTS & order_count = 0 & link_count = 0
+  & forall n : Number do entry[n].state = Idle endforall;

@@ -19,7 +19,11 @@ credit_link_EXPECT := pass
 
 credit_link_stop_MODEL := credit_link
 credit_link_stop_SET := ERROR_DRAIN=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
-credit_link_stop_EXPECT := liveness property "every segment closes" violated
+credit_link_stop_EXPECT := invariant "errored stream goes on" failed
+
+credit_link_nofailgrant_MODEL := credit_link
+credit_link_nofailgrant_SET := FAILING_GRANT=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_nofailgrant_EXPECT := invariant "errored stream goes on" failed
 
 credit_link_nogen_MODEL := credit_link
 credit_link_nogen_SET := USE_GENERATION=false ALLOW_BAD_HEADER=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
@@ -45,7 +49,7 @@ window_pipe_onecycle_MODEL := window_pipe
 window_pipe_onecycle_SET := CREDIT_CYCLES=1
 window_pipe_onecycle_EXPECT := invariant "credit leaves within two cycles" failed
 
-MODEL_RUNS := credit_link credit_link_stop credit_link_nogen credit_link_noquiet \
+MODEL_RUNS := credit_link credit_link_stop credit_link_nofailgrant credit_link_nogen credit_link_noquiet \
               window_pipe window_pipe_noheaderbypass window_pipe_nocreditbypass window_pipe_onecycle
 
 model_name  = $(firstword $(subst =, ,$(1)))

@@ -6,7 +6,8 @@ const
   CREDITS    : 2;
   SLOTS      : 3;
   MAX_CHUNKS : 3;
-  SEQ_MAX    : 3;
+  -- highest sequence a grant can name, reached by an errored segment
+  SEQ_MAX    : MAX_CHUNKS + CREDITS - 2;
 
   -- lane share of the credit loop, cycles from a slot's last read
   CREDIT_CYCLES : 2;
@@ -40,6 +41,8 @@ type
     eos_seen : boolean;
     length   : ChunkCount;
     resv     : array [Way] of SlotRef;
+    pending  : boolean;
+    passed   : boolean;
   end;
 
   SlotState : enum { Free, Reserved, Full };
@@ -160,6 +163,19 @@ begin
   s.state := Free;
 end;
 
+-- a dropped or discarded chunk of a failed segment: one chunk further, unless it ends the stream
+procedure grant_further(var e : Entry; eos : boolean);
+begin
+  if eos then
+    e.eos_seen := true;
+    e.pending := false;
+  elsif !e.eos_seen then
+    assert e.granted < SEQ_MAX "credit beyond the longest stream";
+    e.granted := e.granted + 1;
+    e.pending := true;
+  endif;
+end;
+
 startstate "reset"
 begin
   for n : Number do
@@ -212,6 +228,7 @@ var granted    : boolean;
 var sent       : boolean;
 var eos        : boolean;
 var empty      : boolean;
+var sent_number : Number;
 begin
   after_write := entry;
   next_slot := slot;
@@ -263,6 +280,8 @@ begin
     elsif entry[n].state = Open then
       -- error: drop the unfilled reservations, the merge discards filled slots
       after_write[n].state := Failed;
+      undefine after_write[n].arrive;
+      undefine after_write[n].length;
       for j : Way do
         k := after_write[n].resv[j];
         if k != SLOTS then
@@ -272,12 +291,10 @@ begin
           endif;
         endif;
       end;
-      if stage.eos then
-        after_write[n].eos_seen := true;
-      endif;
+      grant_further(after_write[n], stage.eos);
 
-    elsif entry[n].state = Failed & stage.eos then
-      after_write[n].eos_seen := true;
+    elsif entry[n].state = Failed then
+      grant_further(after_write[n], stage.eos);
     endif;
   endif;
 
@@ -366,15 +383,32 @@ begin
             endif;
           end;
 
-        -- an errored segment gets the whole sequence range once, with no slot
-        elsif view.state = Failed & !view.eos_seen & view.granted < SEQ_MAX then
+        -- an errored segment's grant takes no slot
+        elsif view.state = Failed & view.pending then
           granted := true;
-          next_entry[h].granted := SEQ_MAX;
+          next_entry[h].pending := false;
           next_cout.valid := true;
           next_cout.number := h;
           next_cout.gen := next_entry[h].gen;
-          next_cout.limit := SEQ_MAX;
+          next_cout.limit := next_entry[h].granted;
         endif;
+      endif;
+    end;
+
+    -- then errored segments that the merge has passed
+    for h2 : Number do
+      if CREDIT_BYPASS then
+        view := after_write[h2];
+      else
+        view := entry[h2];
+      endif;
+      if !granted & view.state = Failed & view.passed & view.pending then
+        granted := true;
+        next_entry[h2].pending := false;
+        next_cout.valid := true;
+        next_cout.number := h2;
+        next_cout.gen := next_entry[h2].gen;
+        next_cout.limit := next_entry[h2].granted;
       endif;
     end;
   endif;
@@ -387,6 +421,7 @@ begin
   endif;
 
   sent := false;
+  undefine sent_number;
   if send & up_segment < SEGMENTS then
     if !up_started then
       up_started := true;
@@ -396,6 +431,7 @@ begin
     n := number_of(up_segment);
     if up_limit[n] >= up_next then
       sent := true;
+      sent_number := n;
       seq := up_next;
       empty := up_length = 0;
       eos := empty | up_next = up_length - 1;
@@ -458,14 +494,20 @@ begin
     endif;
   endif;
 
-  -- close the head segment once both streams are done
+  -- close the head segment once both streams are done; an errored one leaves the merge
+  -- once its filled slots are released, and its entry waits for eos below
   if order_count > 0 & !rel.valid & !next_rel.valid then
     h := order[0];
-    if held(next_entry[h]) = 0 & next_entry[h].eos_seen
+    if held(next_entry[h]) = 0
        & (next_entry[h].state = Failed
-          | (next_entry[h].state = Open & next_entry[h].merged = next_entry[h].length))
-       & !(stage.valid & stage.number = h) & !(sent & n = h) then
-      clear_entry(next_entry[h]);
+          | (next_entry[h].state = Open & next_entry[h].eos_seen
+             & next_entry[h].merged = next_entry[h].length))
+       & !(stage.valid & stage.number = h) & !(sent & sent_number = h) then
+      if next_entry[h].state = Failed then
+        next_entry[h].passed := true;
+      else
+        clear_entry(next_entry[h]);
+      endif;
       for i : 0..NUMBERS-2 do
         if i + 1 < order_count then
           order[i] := order[i+1];
@@ -480,6 +522,14 @@ begin
     endif;
   endif;
 
+  -- a passed errored entry goes with its stream's eos
+  for h2 : Number do
+    if next_entry[h2].state = Failed & next_entry[h2].passed & next_entry[h2].eos_seen
+       & !(stage.valid & stage.number = h2) & !(sent & sent_number = h2) then
+      clear_entry(next_entry[h2]);
+    endif;
+  end;
+
   -- open the next segment from the local stream
   if open & loc_next < SEGMENTS then
     n := number_of(loc_next);
@@ -490,6 +540,8 @@ begin
       next_entry[n].merged := 0;
       next_entry[n].granted := -1;
       next_entry[n].eos_seen := false;
+      next_entry[n].pending := false;
+      next_entry[n].passed := false;
       for j : Way do
         next_entry[n].resv[j] := SLOTS;
       end;
@@ -562,4 +614,5 @@ invariant "neighbor credit backed by a reservation"
     endforall;
 
 liveness "every segment closes"
-  up_segment = SEGMENTS & loc_next = SEGMENTS & order_count = 0;
+  up_segment = SEGMENTS & loc_next = SEGMENTS & order_count = 0
+  & forall n : Number do entry[n].state = Idle endforall;
