@@ -64,6 +64,12 @@ first flit. Keys rise strictly within a stream, across chunk boundaries too. Eve
 sends exactly one stream per segment. An empty stream is one flit with ``sop``, ``eop`` and
 ``eos`` set and ``pairs`` = 0. Pairs beyond ``pairs`` carry no meaning and are not checked.
 
+A stream is at most 4,095 chunks (``seq`` 0 to 4,094). The lane keeps the limit of its
+grants one above the highest sequence granted, in the 12 bits of ``seq``, so a grant of
+4,095 would wrap to 0. Each hop's stream holds the union of the keys that have reached
+it, so software must keep the keys of a segment, over the whole ring, within 262,080
+(4,095 chunks of 64 pairs).
+
 Example: a stream of 70 pairs is two chunks. Chunk 0 (``seq`` = 0) is 16 full flits with
 ``eop`` on the last. Chunk 1 (``seq`` = 1) is two flits: the first with ``sop`` and
 ``pairs`` = 4, the second with ``eop``, ``eos`` and ``pairs`` = 2.
