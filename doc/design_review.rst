@@ -192,3 +192,19 @@ specification.
      - The loop counts the lane's credit input register, its packer's hold and the
        east-edge arrival flag (seven and nine edges).
      - ``workload``: ``lane_pairs_per_cycle`` 1.998 at merge width 2.
+   * - D4
+     - A stream of 4,096 chunks: the grant of sequence 4,095 wraps the tracker's 12-bit
+       grant limit to 0, and every later chunk of a good segment is refused and the
+       segment put in error.
+     - low
+     - The interface specification bounds every stream to 4,095 chunks, and so a
+       segment's keys over the ring to 262,080.
+     - Not run: the bench's longest stream is far shorter, and no run reaches the limit.
+       Found by reading the tracker against the credit-link model.
+   * - D5
+     - In the top's egress, one register chose each port's lane for all 281 flit bits, and
+       the mux gates it drove spread over the port's pins; the placed top missed the
+       clock by 136 ps on that path.
+     - medium
+     - Each 36-bit slice of a port's flit mux has its own copy of the pick registers.
+     - Top bench (all runs) for function; the top's layout runs for timing.
