@@ -2,11 +2,11 @@
 Bench mutants and coverage
 ==========================
 
-The second pass of the bench aimed new runs at the surviving mutants of both levels. The
-figures come from whole function runs of the sign-off (``--only bench,coverage,mutants``) on
-the RTL of commit 16b2880 and the bench of the commit that added the ``control`` run, with
-``+test=streams +seed=17`` in place of ``+test=hop_error``, since the mutant check needs every
-run to pass and ``hop_error`` fails on that RTL.
+The third pass of the bench aimed the ``control`` and ``resets`` runs at the survivors of both
+levels' mutant checks. The run list keeps its twelve entries. All figures come from function
+runs of the sign-off (``--only lock,design,bench,coverage,mutants -j 4``) on the RTL of commit
+f6bcd8c. The lane RTL is the same as at d565852, so the lane's draw did not move. The top's
+draw, run fresh on f6bcd8c, gave the same thirty and twenty mutants as the run on d565852.
 
 Figures
 -------
@@ -20,123 +20,195 @@ Figures
      - after
    * - sre_lane
      - mutants, all
-     - 19 of 30 (63.3%); 17 of 30 in sre_lane_full
-     - 24 of 30 (80.0%), bar 85%
+     - 24 of 30 (80.0%)
+     - 26 of 30 (86.7%)
    * - sre_lane
      - mutants, control
-     - 12 of 20 (60%); 11 of 20 in sre_lane_full
-     - 14 of 20 (70%), bar 70%, passes
+     - 14 of 20 (70%)
+     - 15 of 20 (75%)
    * - sre_lane
-     - branches
-     - 97.65%; 86.0% in sre_lane_full
-     - 98.66% (588 of 596)
-   * - sre_lane
-     - lines
-     - 98.85%; 90.5% in sre_lane_full
-     - 99.77% (1299 of 1302)
+     - lines, branches
+     - 99.77%, 98.66%
+     - 99.77%, 98.67% (1319 of 1322, 594 of 602)
    * - larvikite_sre
      - mutants, all
-     - 22 of 30 (73.3%)
-     - 24 of 30 (80.0%), bar 85%
+     - 23 of 30 (76.7%)
+     - 28 of 30 (93.3%)
    * - larvikite_sre
      - mutants, control
      - 10 of 20 (50%)
-     - 10 of 20 (50%), bar 70%
+     - 15 of 20 (75%)
    * - larvikite_sre
-     - branches
-     - 97.68% (800 of 819)
-     - 98.41% (806 of 819)
+     - lines, branches
+     - 99.56%, 98.44%
+     - 99.56%, 98.56% (1803 of 1811, 819 of 831)
    * - larvikite_sre
-     - lines
-     - 98.88% (1758 of 1778)
-     - 99.55% (1770 of 1778)
+     - mutant check time
+     - 1907 s
+     - 1437 s
 
-"Before" is the bench with its first eleven runs; "after" is the twelve-run list above. The
-lane's first whole sign-off run (run L8) judged the bench with the workload run alone, which is
-where its 86.0% of branches and 17 of 30 mutants came from; with all eleven runs the lane's
-coverage already passed.
+The bars are 85% of all mutants and 70% of the control draw, so both levels now pass their
+mutant checks, and the three mutant rows of signoff/pending match no failure any more.
+"Before" is the lane run on d565852 (``sre_lane_d565852``) and the fresh top run ``tb_top0``;
+"after" is ``tb_lane2`` and ``tb_top2``, all under build/signoff. The twelve runs take 12.9 s
+(lane run) and 16.5 s (top run, on a busier machine) of simulation together, against 15.3 s in
+``tb_top0``. Most of the top's mutant check time goes to the proofs of its survivors and
+equivalent mutants, about a minute each.
 
-Lane survivors after this pass, with reasons
---------------------------------------------
+Finding the survivors
+---------------------
 
-Observable, but only as timing that the specification leaves free:
+Most survivors sit in per-segment or per-slot logic of one lane, so a test only reaches them
+with the right lane and the right segment number or slot. The survivor's text does not always
+give that index, and where it does, the index of an unpacked array counts from the other end:
+``ev_abort[15]`` of mutant 16 at the lane is segment 0, as the mutated netlist
+(``mutants/mutated.v``) shows. We rebuilt the bench over each level's mutated netlist under
+``build/tbwork`` and ran single mutants with ``+signoff_mutant=N`` until each new check was seen
+to fail on its mutant and pass without one.
 
-- 5, sre_staging.sv:179, address compare of ``flit_held`` stuck at 1. A local read waits one cycle
-  whenever buffer entry 0 holds any flit of the same bank; the entry drains in that cycle, so only
-  the local read timing changes. The workload's throughput goal (now a failing check, 0.97 of the
-  merge width) is not touched because the staging buffer is rarely full in that run.
-- 27, sre_lane_csr.sv:163, one bit of the wrap-around pick of the push arbiter. When the only
-  marked word is below the turn, the arbiter pushes the next word up first and the marked one a
-  cycle later. The mirror still gets correct words within the 16 cycles that the specification
-  allows.
+What the bench gained
+---------------------
 
-Not observable under the specification:
+The ``control`` run keeps its first part and gains four more, each on all eight lanes:
 
-- 17, staging ``place_count`` reset address bit 1. The reset loop writes every place, so a permuted
-  constant address still clears all eight.
-- 23, sre_lane_csr.sv:100, ``config_credits > 16`` becomes ``> 20``. A segment's window is also bounded
-  by the 16 slots (grants are only made against free slots, and a regrant only replaces a freed slot),
-  so credits of 17 to 20 grant exactly what 16 grants. The control run writes 18 and checks the
-  grants of a 20-chunk stream; it passes with the mutant, as expected.
-- 94, sre_merge_add.sv:166, flush clear of ``dly_err``. ``dly_err[k]`` is read only together with
-  ``dly_valid[k]``, which the flush does clear, and every valid entry carries its own error bit from
-  stage 0.
-- 111, sre_bist.sv:100, reset condition of ``bist_read`` stuck true. BIST then writes but never reads
-  back, so it can never find a fault. That shows only with a failing SRAM, and no input makes one
-  fail: the SRAM model has no faults and the bench may not reach inside the design.
-- 98, sre_bist.sv:40, ``element == LAST_ELEMENT`` in ``element_single``. The last March element (up
-  r0) gains a write of 0 after each read, into words that already hold 0. BIST takes 64 cycles longer
-  and reports the same result; the specification gives no BIST duration.
+* Every segment number errors twice with one credit, once by a chunk that goes bad after its
+  header and once by a bad header, so the neighbor finishes each stream only on the grants
+  that the dropped and discarded chunks give back. Between them clean segments run one at a
+  time in falling number order, while the error state of lower numbers is still in the table,
+  and twelve streams abandoned upstream arrive faster than the egress grants (a quarter of
+  the time), so their err closes meet a held merge pipeline.
+* An idle lane with 16 credits must grant all 16 chunks to a new segment, so no errored
+  segment may leave a reservation behind.
+* A head segment that streams short chunks with eight credits keeps exactly eight slots, so a
+  segment that opens behind it must get the other eight.
+* For k from 1 to 16, a stream of k four-flit chunks arrives while the egress is held, so slot
+  k-1 takes the last chunk written with no write after it, and that chunk must still be read.
 
-Not yet answered (tests exist but do not reach them):
+In the first part, the stream that ends early in the grant checks of lanes 0 and 5 is now
+segment 0 and the third segment is segment 1, and the aborted chunk of lane 2 is on segment 0.
 
-- 15, sre_window.sv:342, ``ev_abort[15]`` in ``abort_inc``. The control run aborts a chunk of segment
-  15 on lane 2 with one credit, which should leave the neighbor without a grant for its next chunk
-  under this mutant, but the trace shows the same grants with and without it (seq 2 granted 7
-  cycles after the bad flit); the extra grant comes from a path not identified yet.
-- 18, sre_window.sv:338, ``!err_next`` in ``shrink``. The early-eos case of the control run (lane 0 and
-  5, credits 12, ``eos`` chunk first) was written for it, yet the later segments still get twelve and
-  one grants with the mutant.
-- 101, sre_window.sv:424, ``hdr_limit_two``. Needs a header error and an abort of the same segment in
-  one cycle, which happens only for a chunk cut by the next ``sop``; the specification does not define
-  that case, so the bench does not send it.
-- 102 and 108, reorder buffer entry 1 (reset value of ``buf_bank``, bank compare of entry 1's drain).
-  Entry 1 is now reached (one- and two-flit chunks; sre_reorder.sv:169 and :176 are covered) but the
-  mutants still pass.
+The ``resets`` run ends with a core reset in function mode and one with ``test_mode`` high,
+where the interface specification bypasses the reset synchronizers. Ready must come back in
+fewer cycles in test mode (3 against 4 in Verilator, 3 against 5 in the four-state simulator).
+
+The bench also has a directed test ``+test=late_chunk``, which is not in the run list because
+it fails on the present RTL (see below).
+
+The mutants that these parts catch, all in the runs ``control`` (seed 1) and ``resets``
+(seed 11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - caught by
+   * - sre_lane
+     - 16 (grant for an abort, segment 0), 19 (shrink at an early eos, segment 0)
+     - the renumbered abort and grant checks
+   * - sre_lane
+     - 102 (control, entry release)
+     - the error sweep
+   * - larvikite_sre
+     - 23 (lane 5 scan, segment 1)
+     - the renumbered grant checks, by an over-grant after the early eos
+   * - larvikite_sre
+     - 24 (lane 5, segment 3 reservation kept), 25 (lane 2, merge reads segment 1's error for 3)
+     - the idle-lane check and the clean segments of the sweep
+   * - larvikite_sre
+     - 26 (lane 6, slot 12 tag)
+     - the window fill, at 13 chunks
+   * - larvikite_sre
+     - 97, 99, 111 (control, abort and discard grants and error state on lanes 7, 0, 4)
+     - the error sweep, by a stream that never finishes or a wrong result
+   * - larvikite_sre
+     - 98 (control, lane 5, reservation on a regrant with an accept)
+     - the segment behind a streaming head
+   * - larvikite_sre
+     - 102 (control, lane 4, merge err bit under hold)
+     - the abandoned streams of the sweep
+   * - larvikite_sre
+     - 21 (test mode of the core reset synchronizer)
+     - the test-mode reset in ``resets``
+
+Lane survivors
+--------------
+
+Timing that the specification leaves free:
+
+- 5, sre_staging.sv:179, ``flit_held`` with the address compare stuck at 1. A local read waits
+  a cycle whenever staging buffer entry 0 holds a flit of the same bank.
+- 28, sre_lane_csr.sv:163, bit 0 of the wrap-around pick of the push arbiter. With word 4 the
+  only marked word and the turn at 5, word 5 is pushed first and word 4 a cycle later, well
+  inside the 16 cycles that the mirror allows.
+
+No effect at the ports:
+
+- 18, the staging ``place_count`` reset address. The reset loop writes every place anyway.
+- 24, sre_lane_csr.sv:100, ``config_credits > 16`` becomes ``> 20``. Grants are only made
+  against free slots, of which there are 16, so 17 to 20 credits grant what 16 grant.
+- 94 (control), flush clear of ``dly_err``. It is read only with ``dly_valid``, which the
+  flush clears.
+- 100 (control), sre_bist.sv:40. The last March element gains writes of 0 into words that
+  hold 0; BIST takes longer and reports the same, and no BIST duration is specified.
+- 105 (control), reset value of ``buf_bank`` in the reorder write buffer. The field is read only
+  with ``buf_valid``, which the reset clears.
+- 107 (control), ``ent_passed`` stuck at 1 in ``release_entry``. The merge reports a close
+  only after the sequencer has passed the neighbor stream, so the term is always 1 then.
+
+Not specified:
+
+- 104 (control), sre_window.sv:447, ``hdr_limit_two``. It needs a header error and an abort
+  of the same segment in one cycle, which only a chunk cut by the next ``sop`` before its
+  ``eop`` makes, and the specification gives no outcome for such a chunk.
 
 Top survivors
 -------------
 
-Top mutants sit in one lane instance each (u_laneN), so a check on lane 0 does not cover lane 5.
-The control run therefore runs the grant checks on lanes 0 and 5, aborts a chunk on lanes 2, 3, 4,
-6 and 7, runs BIST on lanes 3, 4, 6 and 7 with BIST_FAIL compared, and refuses BIST on each of them
-while a segment is open. Of the survivors of b2_top_mut this killed 15 (inverted BIST compare of
-lane 6 bank 1, now a wrong BIST_FAIL) and 20 (``lane_idle`` of lane 4, now a BIST that is not
-refused). Left in b2_top_final:
+- 4, lane 5, sre_staging.sv:236, ``drain`` with the bank compare stuck at 1. A buffered staging
+  write waits a cycle longer; timing only.
+- 19, the test pin of lane 3's clock gate inverted. In function the lane clock never stops,
+  which only power shows (``POWER_STATUS`` reports the controller's running bit). With
+  ``test_mode`` high the gate follows its enable, but a stopped lane is quiet and nothing is
+  sent into it, so no port changes either.
+- 100 (control), lane 0, sre_reorder.sv:88, ``rd_ready`` low whenever buffer entry 0 is valid.
+  Reads wait longer; timing only.
+- 101 (control), lane 2, release of slot 12 on an abort. The release of every slot of an
+  aborted segment frees the same slot in the same cycle.
+- 104 (control), lane 1, the enable of reorder bank 3 on for the whole BIST. Power only.
+- 106 (control, lane 3, slot 9's pending bit never set) and 110 (control, lane 2, slot 5's
+  pending bit cleared in the cycle after each write). The bit keeps the sequencer off a chunk
+  whose last write still waits in the reorder write buffer. A write waits only while a read
+  takes its bank, that is while the sequencer reads another chunk, and since reads rotate
+  over the banks the write drains in the next cycle, before the sequencer can start on the new
+  chunk. We found no input for which the read overtakes the write, and the proof did not finish.
 
-- 19, clock gate test pin of lane 3, and 21, ``test_mode`` of the core reset synchronizer. Both act
-  only with ``test_mode`` high, which the function holds at 0. With 19 the lane's clock never stops,
-  which only power shows (POWER_STATUS reports the controller's running bit).
-- 4 (lane 5 staging drain) and 99 (lane 0 reorder ``rd_ready``): a buffered write or a read waits a
-  cycle longer; timing only, as lane survivor 5.
-- 96 (lane 7 ``abort_seg`` compare), 100 (lane 2 slot release on an abort), 110 (lane 4 error state
-  not held), and lane survivor 15: every lane now sees an aborted chunk and checks its counters and
-  result, and these still pass. An abort evidently also reaches the merge and the slot table by a
-  second path (the chunk's slot is never marked complete, and later chunks are discarded on their
-  headers), so one broken path alone does not change the pins. Not analysed further in this pass.
-- 23, 24, 97 (lane 5 window: scan block, reservation at open, regrant with an accept in the same
-  cycle), 98 (lane 0 ``hdr_inc`` of a first-hop segment), 25, 105, 109 (slot write tags and pending
-  bits of lanes 6, 3 and 2), 101 (lane 4 merge error stage under hold) and 103 (lane 1 SRAM enable
-  in BIST, power only). 98 needs a neighbor chunk for an open first-hop segment, which is exactly
-  the ``hop_error`` run; it cannot count while that run fails on the present RTL.
+Control seeds 3, 7, 12, 19 and 21
+---------------------------------
 
-Both top bars are still missed (all 80% against 85%, control 50% against 70%).
+These seeds fail on ``NBR_DROPS`` one above the bench's figure on lane 3 or 6. The RTL is wrong
+here, not the bench. In each of them the neighbor sends the errored segment's ``eos`` chunk
+ahead of earlier chunks, which the specification allows within the granted window (Links,
+Neighbor and local ingress). In seed 3, lane 3, segment 1 gen 0 takes chunks 0 and 3 (``eos``),
+then chunk 1, whose second flit is short without ``eos``, and then chunk 2 (seq 2, granted up to
+seq 3) at 2754.6 ns, while the segment is open and its first result flit is still waiting at
+egress port 3. The lane discards chunk 2 and counts it. The interface specification (Lane
+operation, Errors) says that chunks an errored segment discards on arrival are not counted.
 
-Coverage
---------
+The cause is ``chk_granted`` in sre_window.sv, which is 0 once ``ent_passed`` and ``ent_eos`` are
+both set. For an errored segment ``ent_passed`` is set as soon as its err flit goes to the merge,
+so after an early ``eos`` every later chunk counts as ungranted (``hdr_counted`` in
+sre_ingress.sv). ``+test=late_chunk`` makes the case on lane 0 in 230 cycles: at 204 ns the
+header of chunk 2 (side 0x1000083) meets ``u_lane0.u_nbr_ingress.hdr_discard`` 1,
+``chk_granted`` 0 and ``g_neighbor.hdr_counted`` 1, with ``u_lane0.u_window.ent_valid[1]``,
+``ent_err[1]``, ``ent_eos[1]`` and ``ent_passed[1]`` all 1, ``ent_merged[1]`` 0, and
+``STATUS`` showing one open segment. ``NBR_DROPS`` ends at 2 where the specification gives 1,
+in Verilator and in the four-state simulator alike. The run list keeps seed 1 of ``control``.
 
-No [[coverage.exclude]] is needed at either level. The lane's remaining branches are listed in
-the coverage check's list of uncovered points (8 items: counter saturation at 16 in both
-ingress paths, local ``body_bad``, CSR push wrap and ack saturation, the BIST_FAIL word's case, the
-merge's clamp of ``pairs`` above 4, and a header error with an abort in one cycle).
+Coverage and what was not run
+-----------------------------
 
+No ``[[coverage.exclude]]`` and no ``[[mutants.keep]]`` is used. Every run of the list passes in
+Verilator and in the four-state simulator. Seeds 1 to 30 of ``control`` pass in Verilator except
+the five above, and seeds 1 to 6 of ``resets`` pass. Gate-level simulation was not run in this
+pass.

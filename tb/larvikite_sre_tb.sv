@@ -1088,6 +1088,34 @@ module larvikite_sre_tb;
     end
     for (int l = 0; l < LANES; l++)
       check_counters(l, 0, 0, 0, 0);
+
+    // in test mode rst_n bypasses the core's reset synchronizer, so ready comes back sooner
+    step("core reset in function mode and in test mode");
+    begin
+      int function_cycles;
+      int test_cycles;
+      ready_after_reset(function_cycles);
+      test_mode = 1'b1;
+      ready_after_reset(test_cycles);
+      test_mode = 1'b0;
+      wait_credit_resets();
+      $display("BENCH ready %0d cycles after rst_n in function mode, %0d in test mode", function_cycles,
+               test_cycles);
+      if (test_cycles >= function_cycles)
+        env.fail($sformatf("ready %0d cycles after rst_n in test mode, %0d in function mode", test_cycles,
+                           function_cycles));
+    end
+  endtask
+
+  // Cycles from the rise of rst_n to nbr_in_ready of lane 0
+  task automatic ready_after_reset(output int count);
+    core_reset(CORE_RESET_CYCLES, 0.3);
+    count = 0;
+    while (nbr_in_ready[0] !== 1'b1 && count < 100) begin
+      @(posedge clk);
+      count++;
+    end
+    wait_credit_resets();
   endtask
 
   // Register map, access types, unmapped addresses, BIST
@@ -1243,10 +1271,10 @@ module larvikite_sre_tb;
     sre_tb_segment third;
     sre_tb_segment fourth;
     set_credits(l, 6);
-    first = env.new_segment(l, KIND_OVERLAP, 24, 10 * 64, 40, -1, 0);
-    early = env.new_segment(l, KIND_OVERLAP, 24, 2 * 64, 40, -1, 1);
-    third = env.new_segment(l, KIND_OVERLAP, 24, 8 * 64, 40, -1, 3);
-    fourth = env.new_segment(l, KIND_OVERLAP, 24, 8 * 64, 40, -1, 2);
+    first = env.new_segment(l, KIND_OVERLAP, 24, 10 * 64, 40, -1, 2);
+    early = env.new_segment(l, KIND_OVERLAP, 24, 2 * 64, 40, -1, 0);
+    third = env.new_segment(l, KIND_OVERLAP, 24, 8 * 64, 40, -1, 1);
+    fourth = env.new_segment(l, KIND_OVERLAP, 24, 8 * 64, 40, -1, 3);
     first.hold_neighbor = 1'b1;
     early.hold_neighbor = 1'b1;
     third.hold_neighbor = 1'b1;
@@ -1365,11 +1393,11 @@ module larvikite_sre_tb;
     end
   endtask
 
-  // A neighbor chunk that goes bad after its header, on segment number 15
+  // A neighbor chunk that goes bad after its header, on segment number 0
   task automatic control_abort(int l);
     sre_tb_segment seg;
     set_credits(l, 1);
-    seg = env.new_segment(l, KIND_OVERLAP, 100, 6 * 64, 40, -1, 15);
+    seg = env.new_segment(l, KIND_OVERLAP, 100, 6 * 64, 40, -1, 0);
     seg.bad_body_chunk = 1;
     env.add_segment(seg);
     env.add_segment(env.new_segment(l, KIND_OVERLAP, 120, 150, 40, -1, 14));
@@ -1478,7 +1506,134 @@ module larvikite_sre_tb;
     check_counters(0, 1, 1, 0, 0);
   endtask
 
+  // Every segment number errors by an aborted chunk, then by a bad header, with one credit, so
+  // the neighbor finishes each stream only on the grants that dropped and discarded chunks
+  // return. In between, clean segments run one at a time in falling number order while lower
+  // numbers still hold their error state, and streams abandoned upstream outrun a sparse
+  // egress, so that their err closes meet a held pipeline. The header errors come last, for
+  // the idle-lane check that follows.
+  task automatic control_sweep(int l);
+    env.grant_mode[env.port_of_lane[l]] = GRANT_RANDOM;
+    for (int round = 0; round < 4; round++) begin
+      if (round == 2) begin
+        set_credits(l, 8);
+        env.cut_chunks[l] = 1'b0;
+        for (int i = 0; i < 12; i++)
+          env.add_segment(env.new_segment(l, KIND_OVERLAP, 80, 80, 40), i % 2 == 0, i % 2 == 1);
+      end else begin
+        set_credits(l, 1);
+        env.cut_chunks[l] = 1'b1;
+        env.cut_max[l] = 4;
+        for (int i = 0; i < SEGMENTS; i++) begin
+          sre_tb_segment seg;
+          int n;
+          n = round == 1 ? SEGMENTS - 1 - i : i;
+          seg = env.new_segment(l, KIND_OVERLAP, env.rng.range(8, 24), env.rng.range(36, 60), 40, -1, n);
+          if (round == 1) begin
+            env.add_segment(seg);
+            for (int j = 0; j < 5000 && env.out_queue[l].size() > 0; j++)
+              cycles(1);
+            continue;
+          end
+          seg.bad_body_chunk = 1;
+          env.add_segment(seg);
+          // the bad flit is the second of a chunk that has a later one
+          seg.bad_body_chunk = -1;
+          for (int c = 1; c + 1 < seg.chunk_start.size(); c++)
+            if (round == 0 && seg.chunk_length[c] > 1) begin
+              seg.bad_body_chunk = c;
+              break;
+            end
+          if (seg.bad_body_chunk < 0)
+            seg.bad_chunk = 1;
+        end
+      end
+      for (int j = 0; j < 20000 && env.out_queue[l].size() > 0; j++)
+        cycles(1);
+    end
+  endtask
+
+  // An idle lane backs every credit of a new segment with a free slot, so no reservation of the
+  // errored segments may be left behind
+  task automatic control_full_window();
+    sre_tb_segment seg[LANES];
+    for (int l = 0; l < LANES; l++) begin
+      set_credits(l, 16);
+      env.grant_mode[env.port_of_lane[l]] = GRANT_HIGH;
+      seg[l] = env.new_segment(l, KIND_OVERLAP, 40, 24 * 16, 40, -1, 0);
+      seg[l].hold_neighbor = 1'b1;
+      env.add_segment(seg[l]);
+    end
+    for (int l = 0; l < LANES; l++)
+      settle_segment(seg[l], 60);
+    for (int l = 0; l < LANES; l++) begin
+      expect_limit(seg[l], 15, "segment on an idle lane after the error sweep");
+      seg[l].hold_neighbor = 1'b0;
+    end
+  endtask
+
+  // A head that streams short chunks with eight credits keeps exactly eight slots, so a segment
+  // that opens behind it gets the other eight; the head's number differs from lane to lane
+  task automatic control_pool(int l);
+    sre_tb_segment head;
+    sre_tb_segment behind;
+    set_credits(l, 8);
+    env.cut_chunks[l] = 1'b1;
+    env.cut_max[l] = 4;
+    head = env.new_segment(l, KIND_OVERLAP, 60, 600, 40, -1, (l + 15) % SEGMENTS);
+    env.add_segment(head);
+    for (int i = 0; i < 3000 && head.chunks_taken < 16; i++)
+      cycles(1);
+    behind = env.new_segment(l, KIND_OVERLAP, 20, 600, 40, -1, (l + 7) % SEGMENTS);
+    behind.hold_neighbor = 1'b1;
+    env.add_segment(behind);
+    settle_segment(behind, 40);
+    if (head.eos_cycle >= 0)
+      env.fail($sformatf("lane %0d: head stream ended before the segment behind it settled", l));
+    expect_limit(behind, 7, "segment behind a head that streams with eight credits");
+    behind.hold_neighbor = 1'b0;
+    for (int i = 0; i < 5000 && env.out_queue[l].size() > 0; i++)
+      cycles(1);
+  endtask
+
+  // Streams of k = 1 to 16 chunks that all arrive while the merge waits on a held egress, so
+  // slot k-1 takes the last chunk written and no write follows it. The local keys come first,
+  // so the merge reads no neighbor chunk to its end while it waits.
+  task automatic control_window_fill(int l);
+    set_credits(l, 16);
+    env.cut_chunks[l] = 1'b1;
+    env.cut_min[l] = 4;
+    env.cut_max[l] = 4;
+    for (int k = 1; k <= SLOTS; k++) begin
+      sre_tb_segment seg;
+      pair_t all[$];
+      seg = env.new_segment(l, KIND_BLOCKS, 80, 16 * k, 0);
+      if (seg.neighbor_pairs[0].key < seg.local_pairs[0].key)
+        all = {seg.neighbor_pairs, seg.local_pairs};
+      else
+        all = {seg.local_pairs, seg.neighbor_pairs};
+      seg.local_pairs = all[0:79];
+      seg.neighbor_pairs = all[80:$];
+      env.grant_mode[env.port_of_lane[l]] = GRANT_LOW;
+      env.add_segment(seg);
+      for (int i = 0; i < 3000 && !seg.neighbor_done; i++)
+        cycles(1);
+      cycles(20);
+      env.grant_mode[env.port_of_lane[l]] = GRANT_HIGH;
+      for (int i = 0; i < 2000 && env.out_queue[l].size() > 0; i++)
+        cycles(1);
+      if (env.out_queue[l].size() > 0) begin
+        env.fail($sformatf("lane %0d: stream of %0d chunks that filled the window while the egress was held not complete",
+                           l, k));
+        break;
+      end
+    end
+    env.cut_min[l] = 1;
+    env.cut_chunks[l] = 1'b0;
+  endtask
+
   task automatic test_control();
+    int drops[LANES];
     fork
       control_grants(0);
       control_grants(5);
@@ -1493,6 +1648,88 @@ module larvikite_sre_tb;
     for (int l = 3; l < LANES; l++)
       if (l != 5)
         check_counters(l, 1 + (l == 6), 1 + (l == 6), l == 4, l == 4);
+
+    step("every segment number errored on every lane");
+    drops = '{1, 0, 0, 1, 1, 1, 2, 1};
+    env.grant_pct = 25;
+    fork
+      control_sweep(0);
+      control_sweep(1);
+      control_sweep(2);
+      control_sweep(3);
+      control_sweep(4);
+      control_sweep(5);
+      control_sweep(6);
+      control_sweep(7);
+    join
+    drain(30000, "error sweep");
+    env.grant_pct = 70;
+    control_full_window();
+    drain(30000, "full window");
+
+    step("slots behind a streaming head");
+    fork
+      control_pool(0);
+      control_pool(1);
+      control_pool(2);
+      control_pool(3);
+      control_pool(4);
+      control_pool(5);
+      control_pool(6);
+      control_pool(7);
+    join
+
+    step("windows filled behind a held egress");
+    fork
+      control_window_fill(0);
+      control_window_fill(1);
+      control_window_fill(2);
+      control_window_fill(3);
+      control_window_fill(4);
+      control_window_fill(5);
+      control_window_fill(6);
+      control_window_fill(7);
+    join
+    drain(30000, "window fill");
+    for (int l = 0; l < LANES; l++)
+      check_counters(l, drops[l] + 2 * SEGMENTS, drops[l] + 2 * SEGMENTS, l == 4, l == 4);
+  endtask
+
+  // A chunk of an errored segment that arrives after the segment's eos chunk, inside its grant,
+  // while the segment is still open: the neighbor sends chunks 0, 3 (eos), 1 (goes bad after its
+  // header) and 2. The neighbor keys lie below the local ones and the local stream stops after
+  // its first chunk, so the merge takes the error and then waits on the local stream. Only the
+  // aborted chunk counts as a drop (Lane operation, Errors).
+  task automatic test_late_chunk();
+    sre_tb_segment seg;
+    pair_t all[$];
+    int order[4];
+    order = '{0, 3, 1, 2};
+    seg = env.new_segment(0, KIND_BLOCKS, 3 * 64, 4 * 64, 0, -1, 1);
+    if (seg.neighbor_pairs[0].key < seg.local_pairs[0].key)
+      all = {seg.neighbor_pairs, seg.local_pairs};
+    else
+      all = {seg.local_pairs, seg.neighbor_pairs};
+    seg.neighbor_pairs = all[0:255];
+    seg.local_pairs = all[256:$];
+    seg.bad_body_chunk = 1;
+    seg.local_cap = CHUNK_FLITS;
+    env.add_segment(seg);
+    for (int c = 0; c < 4; c++) begin
+      seg.lead_chunk = order[c];
+      for (int i = 0; i < 3000 && seg.chunks_taken <= c; i++)
+        cycles(1);
+      cycles(40);
+      if (c == 2) begin
+        poll_reg(lane_reg(0, LREG_STATUS), 32'h3E1, 32'h20, 20, "lane 0 STATUS, errored segment still open");
+        step("chunk 2 of the errored segment follows");
+      end
+    end
+    poll_reg(lane_reg(0, LREG_STATUS), 32'h3E1, 32'h20, 20, "lane 0 STATUS, errored segment still open");
+    seg.lead_chunk = -1;
+    seg.local_cap = -1;
+    drain(20000, "late chunk");
+    check_counters(0, 1, 1, 0, 0);
   endtask
 
   // One short segment of each kind on lane 0, for bring-up
@@ -1518,6 +1755,7 @@ module larvikite_sre_tb;
       "crossbar": test_crossbar();
       "control": test_control();
       "hop_error": test_hop_error();
+      "late_chunk": test_late_chunk();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -207,10 +207,11 @@ package sre_ref_pkg;
   class sre_ref_stream;
 
     // Flits of one stream. Fields with no meaning are filled from fill, if given.
-    // With cut given, a chunk ahead of the last is 1 to cut_max whole flits long, drawn from cut.
+    // With cut given, a chunk ahead of the last is cut_min to cut_max whole flits long, drawn from cut.
     static function void pack(input pair_t pairs[$], input bit [3:0] seg, input bit gen, input bit first_hop,
                               input bit err, ref flit_t flits[$], input sre_ref_rng fill = null,
-                              input sre_ref_rng cut = null, input int cut_max = CHUNK_FLITS);
+                              input sre_ref_rng cut = null, input int cut_max = CHUNK_FLITS,
+                              input int cut_min = 1);
       int count;
       int chunks;
       int bounds[$];
@@ -227,7 +228,7 @@ package sre_ref_pkg;
       bounds.push_back(0);
       while (bounds[bounds.size() - 1] < count) begin
         int size;
-        size = (cut != null) ? PAIRS_PER_FLIT * cut.range(1, cut_max) : CHUNK_PAIRS;
+        size = (cut != null) ? PAIRS_PER_FLIT * cut.range(cut_min, cut_max) : CHUNK_PAIRS;
         bounds.push_back((bounds[bounds.size() - 1] + size < count) ? bounds[bounds.size() - 1] + size : count);
       end
       chunks = bounds.size() - 1;

@@ -57,6 +57,7 @@ package sre_tb_pkg;
 
     // release control
     bit hold_local = 1'b0;
+    int local_cap = -1;
     bit hold_neighbor = 1'b0;
     int neighbor_cap = -1;
     int lead_chunk = -1;
@@ -98,6 +99,7 @@ package sre_tb_pkg;
     bit reuse_wait[LANES];
     bit cut_chunks[LANES];
     int cut_max[LANES];
+    int cut_min[LANES];
     bit noise = 1'b1;
     values_e values = VALUES_PLAIN;
 
@@ -175,6 +177,7 @@ package sre_tb_pkg;
         reuse_wait[l] = 1'b1;
         cut_chunks[l] = 1'b0;
         cut_max[l] = CHUNK_FLITS;
+        cut_min[l] = 1;
         next_index[l] = 0;
         next_number[l] = 0;
         credits_config[l] = 4;
@@ -367,10 +370,10 @@ package sre_tb_pkg;
       l = seg.lane;
       seg.credits = credits_config[l];
       sre_ref_stream::pack(seg.local_pairs, seg.number, seg.gen, seg.first_hop, local_err, seg.local_flits,
-                           noise ? rng : null, cut_chunks[l] ? rng : null, cut_max[l]);
+                           noise ? rng : null, cut_chunks[l] ? rng : null, cut_max[l], cut_min[l]);
       if (!seg.first_hop) begin
         sre_ref_stream::pack(seg.neighbor_pairs, seg.number, seg.gen, 1'b0, neighbor_err, seg.neighbor_flits,
-                             noise ? rng : null, cut_chunks[l] ? rng : null, cut_max[l]);
+                             noise ? rng : null, cut_chunks[l] ? rng : null, cut_max[l], cut_min[l]);
         sre_ref_stream::chunks_of(seg.neighbor_flits, seg.chunk_start, seg.chunk_length);
         foreach (seg.chunk_start[c])
           seg.chunk_sent.push_back(1'b0);
@@ -980,6 +983,8 @@ package sre_tb_pkg;
             return;
         last_use[l][seg.number] = seg;
       end
+      if (seg.local_cap >= 0 && seg.local_position >= seg.local_cap)
+        return;
       if (local_gap_pct[l] > 0 && rng.chance(local_gap_pct[l]))
         return;
       local_flit[l] = seg.local_flits[seg.local_position];
