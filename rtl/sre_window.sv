@@ -155,9 +155,12 @@ module sre_window
   assign chk_open = ent_valid[chk_seg] & (ent_gen[chk_seg] == chk_gen);
   assign chk_err = ent_err[chk_seg];
   // Once an ended neighbor stream has gone to the merge, no sequence of it is granted any more,
-  // although the limit still reads as if the stream were at its start
-  assign chk_granted = !ent_first[chk_seg] & !(ent_passed[chk_seg] & ent_eos[chk_seg])
-                     & (chk_seq < ent_limit[chk_seg]) & (chk_seq >= chk_base);
+  // although the limit still reads as if the stream were at its start. An errored segment
+  // keeps its entry until its eos, which may overtake earlier chunks, so every sequence below
+  // its limit stays granted and a late chunk is discarded without being counted.
+  assign chk_granted = !ent_first[chk_seg] & (chk_seq < ent_limit[chk_seg])
+                     & (ent_err[chk_seg]
+                        | (!(ent_passed[chk_seg] & ent_eos[chk_seg]) & (chk_seq >= chk_base)));
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
