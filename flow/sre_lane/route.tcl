@@ -23,15 +23,16 @@ foreach corner $corners {
 }
 report_corners 5_2_route_extracted
 
-# Repair and route again where setup misses or hold has less than its margin left
+# Repair and route again where setup or hold has less than its margin left
+set setup_limit [expr {$setup_margin * 1e-12}]
 set hold_limit [expr {$hold_margin * 1e-12}]
 set missed 0
 foreach scene [sta::scenes] {
-    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < $hold_limit} { set missed 1 }
+    if {[sta::worst_slack_scene $scene max] < $setup_limit || [sta::worst_slack_scene $scene min] < $hold_limit} { set missed 1 }
 }
 if {$missed} {
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_routed $rules 0 $hold_margin 3
+    repair_routed $rules $setup_margin $hold_margin 3
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     extract_parasitics -ext_model_file $rules
     write_spef $spef
