@@ -10,3 +10,10 @@ proc route_overflow {args} {
     }
     return 0
 }
+
+# Repairs without the router's cures against switching neighbours. No limit of the
+# specification asks for them, and with them repair at global route buffered 42,000 nets
+# into or over the lanes (RSZ-9972) and overflowed. The setting is kept in the database.
+proc repair_without_noise_cures {} {
+    set_signoff_parts -noise_cures 0
+}
