@@ -7,6 +7,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_top_layers
 set block [ord::get_db_block]
 
+# Regions end with placement
+# The tree's buffers join no region, and legalizing kept them out of every region: leaf
+# buffers of the egress registers stood up to 90 um from their sinks, with 150 ps of
+# slew at the registers. Placed cells stay where they are; new ones go where they serve.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Scan enable
 # It reaches every scan flop and clock gate of the top. Where placement left a buffer of
 # the port with more loads than the bound, repair gets that bound as a fanout limit.
@@ -53,7 +61,6 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "clock gates: $moved moved to their loads"
-adopt_region_cells
 detailed_placement
 unset_dont_use $clock_gate_sizes
 
@@ -64,7 +71,6 @@ unset_dont_use $clock_gate_sizes
 # then balanced to the lanes' registers, not to the lane pins. reg_clk gets its own tree.
 build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 global_connect
-adopt_region_cells
 detailed_placement
 
 # Budgets from the tree
@@ -88,7 +94,6 @@ repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports [list $scan_enable test_mode]]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
-adopt_region_cells
 detailed_placement
 check_placement
 

@@ -130,9 +130,9 @@ proc depth_for {members extent {density ""}} {
 
 # A strip along one of the band's long edges, between low and high in x; where it would
 # overlap a strip already made, it moves further into the band.
-proc make_strip {name members low high edge} {
+proc make_strip {name members low high edge {density ""}} {
     global region_boxes band_low band_high
-    set depth [depth_for $members [expr {$high - $low}]]
+    set depth [depth_for $members [expr {$high - $low}] $density]
     set y [expr {$edge eq "south" ? $band_low : $band_high - $depth}]
     foreach other $region_boxes {
         lassign $other other_name oxl oyl oxh oyh
@@ -167,7 +167,7 @@ foreach lane [lane_instances] {
     # Local input register where the lane's south pins enter the band
     set members [registers_matching "^g_ingress\\\[$index\\\]\\.u_loc\\."]
     lassign [port_span [shares_of $local_bases $index] x] low high
-    make_strip local_$index $members $low $high south
+    make_strip local_$index $members $low $high south $local_density
 
     # The lane's reset register at its rst_n pin
     set members [registers_matching "^lane_rst_n_q\\\[$index\\\]"]
@@ -175,13 +175,23 @@ foreach lane [lane_instances] {
     set middle [expr {($low + $high) / 2}]
     make_strip lane_reset_$index $members [expr {$middle - $least_depth / 2}] [expr {$middle + $least_depth / 2}] \
         [expr {$south ? "south" : "north"}]
+}
 
-    # Egress repeater of a lane far from the east edge, halfway between the lane's result
-    # pins and the east edge, so that the lane's output and the hop to the FIFO share the wire
+# Egress repeater of a lane far from the east edge, halfway between the lane's result pins
+# and the east edge, so that the lane's output and the hop to the FIFO share the wire. The
+# repeaters come after the local strips, so that where the two meet the local registers
+# keep the band's edge beside their pins and the repeater moves into the band. Halfway to
+# the east edge a strip faces the result pins of the next lane, whose wires come down and
+# turn east there, so the strips are sparse: the lane's result bus enters through a taller
+# west face, and the next lane's wires pass between the cells.
+foreach lane [lane_instances] {
+    regexp {([0-9]+)$} [$lane getName] -> index
+    set south [expr {$index in $south_row}]
     if {![catch {registers_matching "^u_egress\\.g_lane\\\[$index\\\]\\.g_far\\."} members]} {
         lassign [lane_span $lane out_*] low high
         set shift [expr {([$core xMax] - ($low + $high) / 2) / 2}]
-        make_strip egress_far_$index $members [expr {$low + $shift}] [expr {$high + $shift}] [expr {$south ? "south" : "north"}]
+        make_strip egress_far_$index $members [expr {$low + $shift}] [expr {$high + $shift}] [expr {$south ? "south" : "north"}] \
+            $repeater_density
     }
 }
 
@@ -193,8 +203,21 @@ foreach lane [lane_instances] {
 # routing overflowed.
 set members [registers_matching {^u_egress\.(g_port\[[0-9]+\]\.|hop_q|g_lane\[[0-9]+\]\.[a-z_]+_q)}]
 set members [concat $members [fanin_gates $members]]
+
+# Each port's output registers stand in a box of their own against the east edge. Left to
+# the placer, all eight ports' registers gathered in the middle 80 um of the region, and
+# the crossbar's wires overflowed there.
+set port_depth 0
+set port_boxes {}
+for {set port 0} {$port < $lane_count} {incr port} {
+    set port_members [registers_matching "^u_egress\\.g_port\\\[$port\\\]\\.(flit_q|lane_q)"]
+    lassign [port_span [shares_of $egress_bases $port] y] low high
+    set port_depth [expr {max($port_depth, [depth_for $port_members [expr {$port_box_share * ($high - $low)}]])}]
+    lappend port_boxes [list $port $port_members $low $high]
+    set members [lmap inst $members { expr {$inst in $port_members ? [continue] : $inst} }]
+}
 set depth [depth_for $members [expr {$band_high - $band_low}] $east_density]
-set east_x [expr {[$core xMax] - $depth}]
+set east_x [expr {[$core xMax] - $port_depth - $depth}]
 
 # It spans the band between the strips along the lanes' edges
 set low $band_low
@@ -205,7 +228,20 @@ foreach other $region_boxes {
     if {$oyl == $band_low || $oyl < ($band_low + $band_high) / 2} { set low [expr {max($low, $oyh)}] } \
     else { set high [expr {min($high, $oyl)}] }
 }
-make_region east $members [list $east_x $low [$core xMax] $high]
+make_region east $members [list $east_x $low [expr {[$core xMax] - $port_depth}] $high]
+
+# The boxes stand in pin order but closer together than the pins, around the band's
+# middle, so that no port is further than this share of the pins' span from the FIFOs
+set spans_low [lindex [lsort -integer [lmap entry $port_boxes { lindex $entry 2 }]] 0]
+set spans_high [lindex [lsort -integer [lmap entry $port_boxes { lindex $entry 3 }]] end]
+set pitch [expr {int($port_box_share * ($spans_high - $spans_low) / [llength $port_boxes])}]
+set middle [expr {($spans_low + $spans_high) / 2}]
+foreach entry $port_boxes {
+    lassign $entry port port_members port_low port_high
+    set rank [lsearch [lsort -integer -index 1 [lmap other $port_boxes { list [lindex $other 0] [lindex $other 2] }]] "$port $port_low"]
+    set box_low [expr {$middle + ($rank - [llength $port_boxes] / 2) * $pitch}]
+    make_region port_$port $port_members [list [expr {[$core xMax] - $port_depth}] $box_low [$core xMax] [expr {$box_low + $pitch}]]
+}
 
 # Register port and power controller in the middle
 set members [registers_matching {^u_(regport|power)\.}]

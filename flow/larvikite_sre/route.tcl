@@ -28,7 +28,11 @@ set missed 0
 foreach scene [sta::scenes] {
     if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < $hold_limit} { set missed 1 }
 }
+# Setup and hold are repaired in function first. With the scan enable free, its tree across
+# the die misses setup by 690 ps, and the repair then leaves setup alone; the second call
+# repairs hold on the shift paths.
 if {$missed} {
+    repair_routed $rules 0 $hold_margin 3
     unset_case_analysis [get_ports [list $scan_enable test_mode]]
     repair_routed $rules 0 $hold_margin 3
     set_case_analysis 0 [get_ports [list $scan_enable test_mode]]

@@ -28,8 +28,14 @@ set east_pin_inset 16.0
 # Placement regions of the pipeline stages
 set stage_density 0.35
 set east_density 0.30
+# The local strips get room for the hold cells of their inputs, which crowded their ends.
+# The egress repeater strips stand where the next lane's result wires come down.
+set local_density 0.22
+set repeater_density 0.13
 set least_region_depth 8.0
 set middle_region_side 40.0
+# Port boxes at the east edge share this part of the span of all egress pins
+set port_box_share 0.8
 
 # A neighbor repeater stands this far west of its lane's pins: the lane port's 300 ps
 # covers that much band wire, and the hop from the west edge, a whole cycle, gets shorter.
@@ -51,7 +57,13 @@ set bump_point_offsets {-6.0 0.0 6.0}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set congestion_adjustment 0.25
-set route_adjustment 0.15
+# Global routing keeps 12% of each layer for detailed routing, where the lane keeps 15%. At
+# 15% the strip ends and the port column stayed a few tracks over after repair.
+set route_adjustment 0.12
+set route_rounds 5
+# M6 keeps less: the router counts the band's M6 supply straps as blockage already, and
+# the last track of overflow sat on M6 at the port column's west face
+set route_adjustment_m6 0.08
 set route_bottom_layer M2
 set route_top_layer M7
 
@@ -76,6 +88,9 @@ set scan_row_pitch 10.0
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Synthesis bars the clock gates above ICGx1 and the kit's hold cells, and the tree and
+# repair stages lift that bar for these lists. A gate of the smallest size drove up to
+# 80 um of clock wire alone, 200 ps of slew at its registers, so the tree sizes the gates.
 set clock_gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx2_ASAP7_75t_L
     ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
 set clock_max_skew 30
@@ -83,10 +98,16 @@ set lane_clock_pin clk
 set scan_enable_fanout 64
 
 # Timing repair after the tree, in ps. The inputs' minimum delay is 0 from the mean clock
-# arrival, so thousands of input registers need delay for hold: the kit's hold cells do
-# that in a third of the cells that buffers take.
+# arrival, so thousands of input registers need delay for hold. The kit's hold cells do
+# that in a third of the cells that buffers take, and with buffers alone hold repair ran
+# out of room in the rows with 87 ps still missing.
 set setup_margin 10
 set hold_margin 10
+# Estimates before extraction overstate the hold that the wires need: a west input got four
+# hold cells, 71 ps more than its extracted wires needed at FF, and missed setup at SS by
+# 12 ps. Repair at global route pads no end that meets hold, and the routed stage repairs
+# hold with its margin on extracted wires.
+set route_hold_margin -1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
     HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -7,16 +7,24 @@ TOP_DIR := $(BUILD)/larvikite_sre
 # Lane views: the LEF abstract and the slow timing model that the lane flow writes from its
 # routed database, one corner a session
 LANE_VIEWS := $(BUILD)/sre_lane/views
-export LANE_LEF := $(LANE_VIEWS)/sre_lane.lef
+LANE_VIEW_LEF := $(LANE_VIEWS)/sre_lane.lef
 export LANE_SLOW_LIB := $(LANE_VIEWS)/sre_lane_slow.lib
 export LANE_FAST_LIB := $(LANE_VIEWS)/sre_lane_fast.lib
 export LANE_TYPICAL_LIB := $(LANE_VIEWS)/sre_lane_typical.lib
 LANE_TIMING := $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_TYPICAL_LIB)
 
-$(LANE_TIMING): $(LANE_LEF)
+$(LANE_TIMING): $(LANE_VIEW_LEF)
 
 .PHONY: lane-views
-lane-views: $(LANE_LEF)
+lane-views: $(LANE_VIEW_LEF)
+
+# The top's copy of the lane abstract. The view's obstructions reach 23 nm past the lane's
+# outline and cover its pins, so every wire of the top onto a lane pin shorted them
+# (14,269 shorts at the lanes' edges in a first detailed route).
+export LANE_LEF := $(TOP_DIR)/lane/sre_lane.lef
+$(LANE_LEF): $(LANE_VIEW_LEF) $(FLOW_DIR)/larvikite_sre/lane_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_DIR)/larvikite_sre/lane_lef.py $< $@
 
 # Synthesis keeps the lanes as black boxes and times their ports by the lane's model
 BLOCK_LIBS_larvikite_sre := $(LANE_SLOW_LIB)
@@ -83,14 +91,15 @@ $(eval $(call top_stage,4_cts,grt,5_1_grt))
 $(eval $(call top_stage,5_1_grt,route,5_2_route))
 $(eval $(call top_stage,5_2_route,final,6_final))
 
-$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
+# Written with the database; the empty recipe has make look at their dates again
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb ;
 
 # GDS: the top streamed with the kit's cells and the lanes left empty, then the lane's
 # own GDS put in their place
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(BUILD)/sre_lane/6_final.gds scripts/stream_gds.py \
 		$(FLOW_DIR)/larvikite_sre/merge_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< \
-		--lef $(LEF_FILES) $(LANE_LEF) --gds $(GDS_CELLS) --allow-empty 'fakeram7_.*|sre_lane' \
+		--lef $(LEF_FILES) $(abspath $(LANE_LEF)) --gds $(GDS_CELLS) --allow-empty 'fakeram7_.*|sre_lane' \
 		--top larvikite_sre --out $(TOP_DIR)/6_final.top.gds > $(TOP_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	$(PYTHON_EXE) $(FLOW_DIR)/larvikite_sre/merge_gds.py --top-gds $(TOP_DIR)/6_final.top.gds \
