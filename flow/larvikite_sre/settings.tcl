@@ -111,6 +111,13 @@ set route_hold_margin -1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
     HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Fill: plain fillers of each threshold
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Fill: decap cells first, then plain fillers, of each threshold. The band is mostly empty,
+# and with one-site fillers alone the final database held 7.2 million instances, which
+# took sign-off's timing runs to 20 GB and ten minutes a corner; decaps cut that to about
+# 0.9 million.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
