@@ -1693,6 +1693,10 @@ module larvikite_sre_tb;
     drain(30000, "window fill");
     for (int l = 0; l < LANES; l++)
       check_counters(l, drops[l] + 2 * SEGMENTS, drops[l] + 2 * SEGMENTS, l == 4, l == 4);
+
+    // The run list has room for no more runs, so the late chunk comes last here
+    step("late chunk of an errored segment");
+    test_late_chunk();
   endtask
 
   // A chunk of an errored segment that arrives after the segment's eos chunk, inside its grant,
@@ -1704,6 +1708,10 @@ module larvikite_sre_tb;
     sre_tb_segment seg;
     pair_t all[$];
     int order[4];
+    logic [31:0] nbr_before;
+    logic [31:0] loc_before;
+    reg_read(lane_reg(0, LREG_NBR_DROPS), nbr_before);
+    reg_read(lane_reg(0, LREG_LOC_DROPS), loc_before);
     order = '{0, 3, 1, 2};
     seg = env.new_segment(0, KIND_BLOCKS, 3 * 64, 4 * 64, 0, -1, 1);
     if (seg.neighbor_pairs[0].key < seg.local_pairs[0].key)
@@ -1729,7 +1737,7 @@ module larvikite_sre_tb;
     seg.lead_chunk = -1;
     seg.local_cap = -1;
     drain(20000, "late chunk");
-    check_counters(0, 1, 1, 0, 0);
+    check_counters(0, int'(nbr_before) + 1, int'(nbr_before) + 1, int'(loc_before), int'(loc_before));
   endtask
 
   // One short segment of each kind on lane 0, for bring-up
