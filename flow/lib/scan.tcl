@@ -270,7 +270,13 @@ proc scan_drive_port {port net} {
             }
         }
         $bterm disconnect
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        } elseif {[$old getName] eq $port} {
+            # The tie still drives other loads. Under the port's name the net would read as
+            # the port in a netlist, with the chain's last flop as a second driver.
+            $old rename "[regsub -all {[][]} $port _]tie"
+        }
     }
     $bterm connect $net
 }
