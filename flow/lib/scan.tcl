@@ -171,9 +171,12 @@ proc scan_stitch {clock chain_ports {row_height 10.0} {end_near_out 0}} {
     set follower [dict create]
     set followers [dict create]
     foreach inst $members {
-        if {![scan_is_crossing_capture $inst $clock]} continue
+        if {[dict exists $followers $inst] || ![scan_is_crossing_capture $inst $clock]} continue
         set second [scan_second_stage $inst $clock]
-        if {$second eq ""} continue
+        # A second stage follows one first stage only. Registers that capture held data from
+        # another clock can share the flop behind them, and that flop would else stand in
+        # the chain once for each of them.
+        if {$second eq "" || [dict exists $followers $second] || [dict exists $follower $second]} continue
         dict set follower $inst $second
         dict set followers $second 1
     }
