@@ -1,20 +1,27 @@
 # The project's own checks of targets that the sign-off does not measure, each with its failing case
 
 # The checks read the flow's results but never name them as prerequisites, so that a check
-# never starts the flow. LANE_NETLIST, LANE_DB and LANE_SPEF may name another routed lane.
+# never starts the flow. LANE_* and TOP_* may name other routed files of the two levels.
 CHECKS := $(BUILD)/checks
-CHECK_NETLIST = $(BUILD)/$(1)/6_final.v
 LANE_NETLIST ?= $(BUILD)/sre_lane/6_final.v
 LANE_DB ?= $(BUILD)/sre_lane/6_final.odb
 LANE_SPEF ?= $(BUILD)/sre_lane/6_final.spef
+TOP_NETLIST ?= $(BUILD)/larvikite_sre/6_final.v
+TOP_DB ?= $(BUILD)/larvikite_sre/6_final.odb
+TOP_SPEF ?= $(BUILD)/larvikite_sre/6_final.spef
 
-.PHONY: check-own check-own-fails check-gating check-slvt check-figures check-sram-enable check-scan \
-	check-xcheck check-power check-ir check-gating-fails check-slvt-fails check-figures-fails \
-	check-sram-enable-fails check-scan-fails check-xcheck-fails check-power-fails check-ir-fails
+OWN_CHECKS := gating slvt figures sram-enable scan xcheck power ir flat-timing
+OWN_CHECK_TARGETS := check-own check-own-fails $(foreach check,$(OWN_CHECKS),check-$(check) check-$(check)-fails)
+.PHONY: $(OWN_CHECK_TARGETS)
 
-check-own: check-gating check-slvt check-figures check-sram-enable check-scan check-xcheck check-power check-ir
-check-own-fails: check-gating-fails check-slvt-fails check-figures-fails check-sram-enable-fails \
-	check-scan-fails check-xcheck-fails check-power-fails check-ir-fails
+# Threads of each run; with make -j2 the checks keep to four in all
+CHECK_THREADS ?= 2
+$(OWN_CHECK_TARGETS) check-scan-lane check-scan-top $(CHECKS)/%: PNR_THREADS = $(CHECK_THREADS)
+$(OWN_CHECK_TARGETS) check-scan-lane check-scan-top $(CHECKS)/%: SIM_THREADS = $(CHECK_THREADS)
+
+# Every check on both levels; make -k runs the rest after a failure
+check-own: $(foreach check,$(OWN_CHECKS),check-$(check))
+check-own-fails: $(foreach check,$(OWN_CHECKS),check-$(check)-fails)
 
 # expect_failure NAME COMMAND LOG: the command must fail, or the check never caught its case
 expect_failure = if { $(2); } > $(3) 2>&1; then cat $(3); echo "$(1): passed its bad case"; exit 1; fi; \
@@ -23,11 +30,11 @@ expect_failure = if { $(2); } > $(3) 2>&1; then cat $(3); echo "$(1): passed its
 # Clock-gated flops and SLVT cells, from each level's final netlist
 check-gating:
 	python3 scripts/clock_gating_share.py $(LANE_NETLIST)
-	python3 scripts/clock_gating_share.py $(call CHECK_NETLIST,larvikite_sre)
+	python3 scripts/clock_gating_share.py $(TOP_NETLIST)
 
 check-slvt:
 	python3 scripts/slvt_share.py $(LANE_NETLIST)
-	python3 scripts/slvt_share.py $(call CHECK_NETLIST,larvikite_sre)
+	python3 scripts/slvt_share.py $(TOP_NETLIST)
 
 check-gating-fails:
 	@mkdir -p $(CHECKS)
@@ -37,45 +44,67 @@ check-slvt-fails:
 	@mkdir -p $(CHECKS)
 	@$(call expect_failure,slvt_share,python3 scripts/slvt_share.py tests/cases/netlist_faults.v,$(CHECKS)/slvt_fault.log)
 
-# Utilization, insertion delay and skew: the lane's from its sign-off report, the top's from
-# its latest database with a clock tree
-LANE_REPORT := $(BUILD)/signoff/sre_lane_full/report.json
-TOP_FIGURES_STAGE ?= 4_cts
+# Utilization, insertion delay and skew of each level's final database at the slow corner,
+# and the lane's as stated by the newest sign-off report that judged the lane's DEF
+LANE_DEF ?= $(BUILD)/sre_lane/6_final.def
+SIGNOFF_REPORTS ?= $(wildcard $(BUILD)/signoff/*/report.json)
+figures_run = env FIGURES_LEVEL=$(1) FIGURES_DB=$(2) FIGURES_SPEF=$(3) SDC_FUNC=constraints/$(1).sdc \
+	$(call pnr_try,scripts/clock_figures.tcl,$(4))
+
 check-figures:
-	python3 scripts/level_figures.py $(LANE_REPORT)
-	@mkdir -p $(CHECKS)
-	env FIGURES_LEVEL=larvikite_sre FIGURES_DB=$(BUILD)/larvikite_sre/$(TOP_FIGURES_STAGE).odb \
-		FIGURES_SPEF=$(BUILD)/larvikite_sre/$(TOP_FIGURES_STAGE).spef SDC_FUNC=constraints/larvikite_sre.sdc \
-		$(call pnr_script,scripts/clock_figures.tcl,$(CHECKS)/clock_figures_top.log)
-	@grep '^clock_figures:' $(CHECKS)/clock_figures_top.log
+	@mkdir -p $(CHECKS)/figures
+	$(call figures_run,sre_lane,$(LANE_DB),$(LANE_SPEF),$(CHECKS)/figures/sre_lane.log) || { tail -5 $(CHECKS)/figures/sre_lane.log; exit 1; }
+	@grep '^clock_figures:' $(CHECKS)/figures/sre_lane.log
+	$(call figures_run,larvikite_sre,$(TOP_DB),$(TOP_SPEF),$(CHECKS)/figures/larvikite_sre.log) || { tail -5 $(CHECKS)/figures/larvikite_sre.log; exit 1; }
+	@grep '^clock_figures:' $(CHECKS)/figures/larvikite_sre.log
+	python3 scripts/level_figures.py --layout $(LANE_DEF) $(SIGNOFF_REPORTS)
 
+# A report without skew, and a lane database from before its clock tree
 check-figures-fails:
-	@mkdir -p $(CHECKS)
+	@mkdir -p $(CHECKS)/figures
 	@$(call expect_failure,level_figures,python3 scripts/level_figures.py tests/cases/report_missing_skew.json,$(CHECKS)/figures_fault.log)
+	@$(call expect_failure,clock_figures,$(call figures_run,sre_lane,$(BUILD)/sre_lane/3_place.odb,,$(CHECKS)/figures/fault.log),$(CHECKS)/figures/fault.out)
+	@grep 'has no clock tree' $(CHECKS)/figures/fault.log
 
-# Netlist simulation: the top testbench with the routed lane netlist in every lane
+# Netlist simulation: the top testbench with the routed lane netlist in every lane, around the
+# top's RTL (lane level) or the top's routed netlist (top level)
 GATES := $(CHECKS)/lane_gates
+TOP_GATES := $(CHECKS)/top_gates
 LANE_ONLY_RTL := $(filter-out rtl/sre_pkg.sv,$(RTL_sre_lane))
 TOP_RTL_AROUND_LANES := $(filter-out $(LANE_ONLY_RTL),$(RTL_larvikite_sre))
 BENCH_FILES := tb/sre_ref_pkg.sv tb/sre_tb_pkg.sv tb/larvikite_sre_tb.sv
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODEL := tb/models/fakeram7_64x256.sv
 WORKLOADS := workload two_lanes idle
 
 $(GATES)/netlist.v: scripts/gate_sim_prep.py FORCE
 	python3 scripts/gate_sim_prep.py --netlist $(LANE_NETLIST) --cells $(CELL_MODELS) --out $(@D)
 
+$(TOP_GATES)/netlist.v: scripts/gate_sim_prep.py FORCE
+	python3 scripts/gate_sim_prep.py --netlist $(TOP_NETLIST) --cells $(CELL_MODELS) --out $(@D)
+
 $(CHECKS)/gates_top.f: $(GATES)/netlist.v
-	printf '%s\n' $(abspath $(TOP_RTL_AROUND_LANES) $(GATES)/netlist.v $(GATES)/cells.v tb/models/fakeram7_64x256.sv \
+	printf '%s\n' $(abspath $(TOP_RTL_AROUND_LANES) $(GATES)/netlist.v $(GATES)/cells.v $(SRAM_MODEL) \
 		scripts/sram_enable_monitor.sv $(BENCH_FILES)) > $@
 
-# SRAM enables at the macro pins, on the three workloads
+$(CHECKS)/gates_full.f: $(TOP_GATES)/netlist.v $(GATES)/netlist.v
+	printf '%s\n' $(abspath $(TOP_GATES)/netlist.v $(GATES)/netlist.v $(GATES)/cells.v $(SRAM_MODEL) \
+		scripts/sram_enable_monitor.sv rtl/sre_pkg.sv $(BENCH_FILES)) > $@
+
+# SRAM enables at the macro pins, on the three workloads, at both levels
 $(CHECKS)/sram_enable/%.log: $(CHECKS)/gates_top.f scripts/sram_enable_monitor.sv $(BENCH_FILES) $(TOP_RTL_AROUND_LANES)
 	@mkdir -p $(@D)
 	$(call sim_run,$<,larvikite_sre_tb,$@,+test=$* +period_ns=0.889) || true
 	@python3 scripts/sram_enable_summary.py $@
 
-check-sram-enable: $(foreach workload,$(WORKLOADS),$(CHECKS)/sram_enable/$(workload).log)
-	$(foreach workload,$(WORKLOADS),python3 scripts/sram_enable_summary.py $(CHECKS)/sram_enable/$(workload).log &&) true
+$(CHECKS)/sram_enable_full/%.log: $(CHECKS)/gates_full.f scripts/sram_enable_monitor.sv $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(call sim_run,$<,larvikite_sre_tb,$@,+test=$* +period_ns=0.889) || true
+	@python3 scripts/sram_enable_summary.py $@
+
+check-sram-enable: $(foreach workload,$(WORKLOADS),$(CHECKS)/sram_enable/$(workload).log $(CHECKS)/sram_enable_full/$(workload).log)
+	@status=0; for log in $^; do python3 scripts/sram_enable_summary.py $$log > $$log.summary || status=1; \
+		sed -n '1p;$$p' $$log.summary; done; exit $$status
 
 # The case gives one reorder bank the enable of a staging bank, so it reads words that hold nothing
 check-sram-enable-fails: $(CHECKS)/gates_top.f
@@ -85,34 +114,55 @@ check-sram-enable-fails: $(CHECKS)/gates_top.f
 	$(call sim_run,$(CHECKS)/sram_enable_fault/files.f,larvikite_sre_tb,$(CHECKS)/sram_enable_fault/workload.log,+test=workload +period_ns=0.889) || true
 	@$(call expect_failure,sram_enable,python3 scripts/sram_enable_summary.py $(CHECKS)/sram_enable_fault/workload.log,$(CHECKS)/sram_enable_fault/summary.log)
 
-# Scan shift through the lane's four chains
-$(CHECKS)/scan/lengths.txt: scripts/scan_chains.py scripts/netlist_drivers.py FORCE
+# Scan shift through the lane's four chains, and through the top's 24: chains 0 to 15 pass
+# two of a lane's chains each, 16 to 23 hold the top's own flops
+SCAN := $(CHECKS)/scan
+$(SCAN)/lane_lengths.txt: scripts/scan_chains.py scripts/netlist_drivers.py FORCE
 	@mkdir -p $(@D)
 	python3 scripts/scan_chains.py $(LANE_NETLIST) --chains 4 --plusargs $@
 
-$(CHECKS)/scan/lane.f: $(GATES)/netlist.v
+$(SCAN)/top_lengths.txt: scripts/scan_chains.py scripts/netlist_drivers.py FORCE
 	@mkdir -p $(@D)
-	printf '%s\n' $(abspath $(GATES)/netlist.v $(GATES)/cells.v tb/models/fakeram7_64x256.sv scripts/scan_shift_tb.sv) > $@
+	python3 scripts/scan_chains.py $(TOP_NETLIST) --chains 24 --block sre_lane=$(LANE_NETLIST) --plusargs $@
 
-check-scan: $(CHECKS)/scan/lane.f $(CHECKS)/scan/lengths.txt
-	$(call sim_run,$<,scan_shift_tb,$(CHECKS)/scan/lane.log,$$(cat $(CHECKS)/scan/lengths.txt)) || true
-	@tail -2 $(CHECKS)/scan/lane.log
-	@test "$$(tail -1 $(CHECKS)/scan/lane.log)" = "scan_shift: PASS"
+$(SCAN)/lane.f: $(GATES)/netlist.v
+	@mkdir -p $(@D)
+	printf '%s\n' $(abspath $(GATES)/netlist.v $(GATES)/cells.v $(SRAM_MODEL) scripts/scan_shift_tb.sv) > $@
 
-check-scan-fails: $(CHECKS)/scan/lane.f $(CHECKS)/scan/lengths.txt
-	sed -f tests/cases/scan_faults.sed $(GATES)/netlist.v > $(CHECKS)/scan/fault_netlist.v
-	sed 's#$(abspath $(GATES)/netlist.v)#$(abspath $(CHECKS)/scan/fault_netlist.v)#' $< > $(CHECKS)/scan/fault.f
-	@$(call expect_failure,scan_shift,$(call sim_run,$(CHECKS)/scan/fault.f,scan_shift_tb,$(CHECKS)/scan/fault.log,$$(cat $(CHECKS)/scan/lengths.txt)) && test "$$(tail -1 $(CHECKS)/scan/fault.log)" = "scan_shift: PASS",$(CHECKS)/scan/fault.out)
+$(SCAN)/top.f: $(TOP_GATES)/netlist.v $(GATES)/netlist.v
+	@mkdir -p $(@D)
+	printf '%s\n' $(abspath $(TOP_GATES)/netlist.v $(GATES)/netlist.v $(GATES)/cells.v $(SRAM_MODEL) scripts/scan_shift_tb.sv) > $@
 
-# Four-state reset: the top's RTL, the lane's RTL (its own bench) and the lane's netlist
+# scan_run NAME BENCH: the shift run of one level; its last line must be the pass
+scan_run = { $(call sim_run,$(SCAN)/$(1).f,$(2),$(SCAN)/$(1).log,$$(cat $(SCAN)/$(1)_lengths.txt)) || true; } \
+	&& tail -2 $(SCAN)/$(1).log && test "$$(tail -1 $(SCAN)/$(1).log)" = "scan_shift: PASS"
+
+.PHONY: check-scan-lane check-scan-top
+check-scan: check-scan-lane check-scan-top
+
+check-scan-lane: $(SCAN)/lane.f $(SCAN)/lane_lengths.txt
+	$(call scan_run,lane,scan_shift_tb)
+
+check-scan-top: $(SCAN)/top.f $(SCAN)/top_lengths.txt
+	$(call scan_run,top,scan_shift_top_tb)
+
+check-scan-fails: $(SCAN)/lane.f $(SCAN)/lane_lengths.txt
+	sed -f tests/cases/scan_faults.sed $(GATES)/netlist.v > $(SCAN)/fault_netlist.v
+	sed 's#$(abspath $(GATES)/netlist.v)#$(abspath $(SCAN)/fault_netlist.v)#' $(SCAN)/lane.f > $(SCAN)/fault.f
+	cp $(SCAN)/lane_lengths.txt $(SCAN)/fault_lengths.txt
+	@$(call expect_failure,scan_shift,$(call scan_run,fault,scan_shift_tb),$(SCAN)/fault.out)
+
+# Four-state reset: the top's RTL, the lane's RTL (its own bench), the lane's netlist and the
+# top's netlist with the lane's in every lane
 XCHECK := $(CHECKS)/xcheck
 xcheck_run = printf '%s\n' $(abspath $(2)) > $(XCHECK)/$(1).f && { $(call sim_run,$(XCHECK)/$(1).f,$(3),$(XCHECK)/$(1).log,) || true; } \
 	&& tail -1 $(XCHECK)/$(1).log && test "$$(tail -1 $(XCHECK)/$(1).log)" = "reset_xcheck: $(4) PASS"
 
-check-xcheck: $(GATES)/netlist.v
+check-xcheck: $(GATES)/netlist.v $(TOP_GATES)/netlist.v
 	@mkdir -p $(XCHECK)
-	$(call xcheck_run,top_rtl,$(RTL_larvikite_sre) tb/models/fakeram7_64x256.sv $(GATES)/cells.v scripts/reset_xcheck_tb.sv,reset_xcheck_top_tb,larvikite_sre)
-	$(call xcheck_run,lane_gates,$(GATES)/netlist.v $(GATES)/cells.v tb/models/fakeram7_64x256.sv scripts/reset_xcheck_tb.sv,reset_xcheck_lane_tb,sre_lane)
+	$(call xcheck_run,top_rtl,$(RTL_larvikite_sre) $(SRAM_MODEL) $(GATES)/cells.v scripts/reset_xcheck_tb.sv,reset_xcheck_top_tb,larvikite_sre)
+	$(call xcheck_run,lane_gates,$(GATES)/netlist.v $(GATES)/cells.v $(SRAM_MODEL) scripts/reset_xcheck_tb.sv,reset_xcheck_lane_tb,sre_lane)
+	$(call xcheck_run,top_gates,$(TOP_GATES)/netlist.v $(GATES)/netlist.v $(GATES)/cells.v $(SRAM_MODEL) scripts/reset_xcheck_tb.sv,reset_xcheck_top_tb,larvikite_sre)
 	BUILD_DIR=$(abspath $(XCHECK)) tools/lane_xcheck.sh 2
 
 # The case drops the reset of the local ingress ready register
@@ -120,25 +170,35 @@ XCHECK_FAULT_RTL := $(subst rtl/sre_loc_stage.sv,$(XCHECK)/fault/rtl/sre_loc_sta
 check-xcheck-fails: $(GATES)/netlist.v
 	@mkdir -p $(XCHECK)/fault/rtl
 	sed -f tests/cases/reset_faults.sed rtl/sre_loc_stage.sv > $(XCHECK)/fault/rtl/sre_loc_stage.sv
-	@if { $(call xcheck_run,fault,$(XCHECK_FAULT_RTL) tb/models/fakeram7_64x256.sv $(GATES)/cells.v scripts/reset_xcheck_tb.sv,reset_xcheck_top_tb,larvikite_sre); } \
+	@if { $(call xcheck_run,fault,$(XCHECK_FAULT_RTL) $(SRAM_MODEL) $(GATES)/cells.v scripts/reset_xcheck_tb.sv,reset_xcheck_top_tb,larvikite_sre); } \
 		> $(XCHECK)/fault.out 2>&1; then cat $(XCHECK)/fault.out; echo "reset_xcheck: passed its bad case"; exit 1; fi
 	@grep -m1 'reset_xcheck: top control output unknown' $(XCHECK)/fault.log; tail -1 $(XCHECK)/fault.log
 	@echo "reset_xcheck: failed on its bad case, as it must"
 
-# Activity of every lane over each workload's power window, from the netlist run
+# Activity over each workload's power window, from the netlist runs of each level
 POWER := $(CHECKS)/power
-window_ps = $$(awk '/^FIGURE window_$(2)_ns/ {printf "%d", $$3 * 1000}' $(CHECKS)/sram_enable/$(1).log)
+window_ns = $$(awk '/^FIGURE window_$(2)_ns/ {print $$3}' $(1))
+window_ps = $$(awk '/^FIGURE window_$(2)_ns/ {printf "%d", $$3 * 1000}' $(1))
+
+# activity_run FILE_LIST RUN_LOG OUT: the run again up to the window's end, writing the activity from its start
+define activity_run
+@mkdir -p $(@D)
+printf '%s\n' $$(cat $(1)) $(abspath scripts/power_window.sv) > $(basename $(3)).f
+test -n "$(call window_ps,$(2),start)" && test -n "$(call window_ns,$(2),end)"
+$(call sim_run,$(basename $(3)).f,larvikite_sre_tb,$(basename $(3)).log,+test=$* +period_ns=0.889 \
+	+window_end_ns=$(call window_ns,$(2),end) \
+	$(call sim_activity,$(3),larvikite_sre_tb.dut,$(call window_ps,$(2),start)))
+@grep -q '^power_window: run ended' $(basename $(3)).log
+endef
 
 $(POWER)/activity/%.saif: $(CHECKS)/sram_enable/%.log scripts/power_window.sv
-	@mkdir -p $(@D)
-	printf '%s\n' $$(cat $(CHECKS)/gates_top.f) $(abspath scripts/power_window.sv) > $(POWER)/activity/$*.f
-	test -n "$(call window_ps,$*,start)" && test -n "$(call window_ps,$*,end)"
-	$(call sim_run,$(POWER)/activity/$*.f,larvikite_sre_tb,$(POWER)/activity/$*.log,+test=$* +period_ns=0.889 \
-		+window_end_ns=$$(awk '/^FIGURE window_end_ns/ {print $$3}' $<) \
-		$(call sim_activity,$@,larvikite_sre_tb.dut,$(call window_ps,$*,start)))
-	@grep -q '^power_window: run ended' $(POWER)/activity/$*.log
+	$(call activity_run,$(CHECKS)/gates_top.f,$<,$@)
 
-# Standard-cell power per workload: each lane's scope on the routed lane
+$(POWER)/top_activity/%.saif: $(CHECKS)/sram_enable_full/%.log scripts/power_window.sv
+	$(call activity_run,$(CHECKS)/gates_full.f,$<,$@)
+
+# Standard-cell power per workload: each lane's scope on the routed lane, then the top's own
+# cells on the routed top with each lane's figure added
 LANE_SCOPES := $(foreach lane,0 1 2 3 4 5 6 7,larvikite_sre_tb/dut/u_lane$(lane))
 power_run = env POWER_LEVEL=sre_lane POWER_DB=$(LANE_DB) POWER_SPEF=$(LANE_SPEF) \
 	SDC_FUNC=constraints/sre_lane.sdc POWER_SAIF_DIR=$(POWER)/activity POWER_SCOPES="$(LANE_SCOPES)" \
@@ -150,7 +210,16 @@ $(POWER)/sre_lane/power.json: $(foreach workload,$(WORKLOADS),$(POWER)/activity/
 	$(call power_run,$(@D),) || { tail -5 $(@D)/power.log; exit 1; }
 	@grep '^power:' $(@D)/power.log
 
-check-power: $(POWER)/sre_lane/power.json
+$(POWER)/larvikite_sre/power.json: $(foreach workload,$(WORKLOADS),$(POWER)/top_activity/$(workload).saif) \
+		$(POWER)/sre_lane/power.json scripts/power_workloads.tcl
+	@mkdir -p $(@D)
+	env POWER_LEVEL=larvikite_sre POWER_DB=$(TOP_DB) POWER_SPEF=$(TOP_SPEF) \
+		SDC_FUNC=constraints/larvikite_sre.sdc POWER_SAIF_DIR=$(POWER)/top_activity POWER_SCOPES=larvikite_sre_tb/dut \
+		LANE_POWER=$(POWER)/sre_lane/power.json POWER_OUT=$(@D) \
+		$(call pnr_try,scripts/power_workloads.tcl,$(@D)/power.log) || { tail -5 $(@D)/power.log; exit 1; }
+	@grep '^power:' $(@D)/power.log
+
+check-power: $(POWER)/sre_lane/power.json $(POWER)/larvikite_sre/power.json
 
 # The case takes the full-load activity for the idle workload
 check-power-fails: $(foreach workload,$(WORKLOADS),$(POWER)/activity/$(workload).saif)
@@ -158,56 +227,61 @@ check-power-fails: $(foreach workload,$(WORKLOADS),$(POWER)/activity/$(workload)
 	@$(call expect_failure,power,$(call power_run,$(POWER)/fault,tests/cases/power_faults.tcl),$(POWER)/fault.out)
 	@grep 'FAIL' $(POWER)/fault/power.log
 
-# Static IR map of the routed lane at 1.25 times the workload's power
+# Static IR map at 1.25 times the workload's power: the lane fed at its pin straps, then the
+# top fed at its bumps with every lane loaded as the lane's map
 IR := $(CHECKS)/ir
-ir_run = env IR_LEVEL=sre_lane IR_DB=$(LANE_DB) IR_OUT=$(1) SDC_FUNC=constraints/sre_lane.sdc \
-	INSTANCE_POWER=$(POWER)/sre_lane/instances.tsv IR_CASE=$(2) $(call pnr_try,scripts/ir_map.tcl,$(1)/ir_map.log)
+ir_run = env IR_LEVEL=$(1) IR_DB=$(2) IR_OUT=$(3) SDC_FUNC=constraints/$(1).sdc \
+	INSTANCE_POWER=$(POWER)/$(1)/instances.tsv LANE_IR=$(IR)/sre_lane/ir_map.json IR_CASE=$(4) \
+	$(call pnr_try,scripts/ir_map.tcl,$(3)/ir_map.log)
 
-check-ir: $(POWER)/sre_lane/power.json scripts/ir_map.tcl
-	@mkdir -p $(IR)/sre_lane
-	$(call ir_run,$(IR)/sre_lane,) || { tail -5 $(IR)/sre_lane/ir_map.log; exit 1; }
-	@grep '^ir_map:' $(IR)/sre_lane/ir_map.log
+# A map that ran writes its summary, and check-ir judges both levels from their logs, so that
+# the top's map is drawn even when the lane's misses its share.
+$(IR)/sre_lane/ir_map.json: $(POWER)/sre_lane/power.json scripts/ir_map.tcl FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call ir_run,sre_lane,$(LANE_DB),$(@D),) || test -s $@ || { tail -5 $(@D)/ir_map.log; exit 1; }
+
+$(IR)/larvikite_sre/ir_map.json: $(POWER)/larvikite_sre/power.json $(IR)/sre_lane/ir_map.json scripts/ir_map.tcl \
+		$(FLOW_DIR)/larvikite_sre/bumps.tcl FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call ir_run,larvikite_sre,$(TOP_DB),$(@D),) || test -s $@ || { tail -5 $(@D)/ir_map.log; exit 1; }
+
+check-ir: $(IR)/sre_lane/ir_map.json $(IR)/larvikite_sre/ir_map.json
+	@grep -h '^ir_map:' $(IR)/sre_lane/ir_map.log $(IR)/larvikite_sre/ir_map.log
+	@grep -q '^ir_map: sre_lane PASS' $(IR)/sre_lane/ir_map.log && grep -q '^ir_map: larvikite_sre PASS' $(IR)/larvikite_sre/ir_map.log
 
 # The case loads every cell at ten times its power
 check-ir-fails: $(POWER)/sre_lane/power.json
 	@mkdir -p $(IR)/fault
-	@$(call expect_failure,ir_map,$(call ir_run,$(IR)/fault,tests/cases/ir_faults.tcl),$(IR)/fault.out)
+	@$(call expect_failure,ir_map,$(call ir_run,sre_lane,$(LANE_DB),$(IR)/fault,tests/cases/ir_faults.tcl),$(IR)/fault.out)
 	@grep '^ir_map:' $(IR)/fault/ir_map.log
 
-# The top's power: the testbench on the top's netlist of TOP_STAGE with the routed lane in every
-# lane, the top's own cells from its scope, each lane's figure added from the lane's run
-TOP_STAGE ?= 6_final
-TOP_GATES := $(CHECKS)/top_gates
+# Flat timing: the top with every lane's netlist and parasitics, setup at the slow corner and
+# hold at the fast one, beside the lane alone and the top on the lane's views
+TIMING := $(CHECKS)/timing
+TIMING_RUNS := $(foreach view,flat views lane,$(view).slow $(view).fast)
+timing_run = env TIMING_VIEW=$(1) TIMING_CORNER=$(2) TIMING_OUT=$(3) TIMING_CASE=$(4) \
+	TIMING_SDC=constraints/$(if $(filter lane,$(1)),sre_lane,larvikite_sre).sdc \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) \
+	LANE_VIEW_LIB=$(LANE_VIEWS)/sre_lane_$(2).lib \
+	$(call pnr_try,scripts/flat_timing.tcl,$(3)/$(1).$(2).log)
 
-$(TOP_GATES)/netlist.v: scripts/gate_sim_prep.py FORCE
-	python3 scripts/gate_sim_prep.py --netlist $(BUILD)/larvikite_sre/$(TOP_STAGE).v --cells $(CELL_MODELS) --out $(@D)
-
-$(CHECKS)/gates_full.f: $(TOP_GATES)/netlist.v $(GATES)/netlist.v
-	printf '%s\n' $(abspath $(TOP_GATES)/netlist.v $(GATES)/netlist.v $(GATES)/cells.v tb/models/fakeram7_64x256.sv \
-		scripts/sram_enable_monitor.sv rtl/sre_pkg.sv $(BENCH_FILES)) > $@
-
-$(CHECKS)/sram_enable_full/%.log: $(CHECKS)/gates_full.f scripts/sram_enable_monitor.sv $(BENCH_FILES)
+$(TIMING)/%.json: scripts/flat_timing.tcl FORCE
 	@mkdir -p $(@D)
-	$(call sim_run,$<,larvikite_sre_tb,$@,+test=$* +period_ns=0.889) || true
-	@python3 scripts/sram_enable_summary.py $@
+	rm -f $@
+	$(call timing_run,$(basename $*),$(subst .,,$(suffix $*)),$(@D),) || { tail -5 $(@D)/$*.log; exit 1; }
+	@grep '^flat_timing:' $(@D)/$*.log
 
-$(POWER)/top_activity/%.saif: $(CHECKS)/sram_enable_full/%.log scripts/power_window.sv
-	@mkdir -p $(@D)
-	printf '%s\n' $$(cat $(CHECKS)/gates_full.f) $(abspath scripts/power_window.sv) > $(POWER)/top_activity/$*.f
-	$(call sim_run,$(POWER)/top_activity/$*.f,larvikite_sre_tb,$(POWER)/top_activity/$*.log,+test=$* +period_ns=0.889 \
-		+window_end_ns=$$(awk '/^FIGURE window_end_ns/ {print $$3}' $<) \
-		$(call sim_activity,$@,larvikite_sre_tb.dut,$$(awk '/^FIGURE window_start_ns/ {printf "%d", $$3 * 1000}' $<)))
-	@grep -q '^power_window: run ended' $(POWER)/top_activity/$*.log
+check-flat-timing: $(foreach run,$(TIMING_RUNS),$(TIMING)/$(run).json)
+	python3 scripts/flat_timing_table.py --compare $(TIMING)
 
-$(POWER)/larvikite_sre/power.json: $(foreach workload,$(WORKLOADS),$(POWER)/top_activity/$(workload).saif) \
-		$(POWER)/sre_lane/power.json scripts/power_workloads.tcl
-	@mkdir -p $(@D)
-	env POWER_LEVEL=larvikite_sre POWER_DB=$(BUILD)/larvikite_sre/$(TOP_STAGE).odb POWER_SPEF=$(BUILD)/larvikite_sre/$(TOP_STAGE).spef \
-		SDC_FUNC=constraints/larvikite_sre.sdc POWER_SAIF_DIR=$(POWER)/top_activity POWER_SCOPES=larvikite_sre_tb/dut \
-		LANE_POWER=$(POWER)/sre_lane/power.json POWER_OUT=$(@D) \
-		$(call pnr_try,scripts/power_workloads.tcl,$(@D)/power.log) || { tail -5 $(@D)/power.log; exit 1; }
-	@grep '^power:' $(@D)/power.log
+# The case delays the clock into one lane by 150 ps
+check-flat-timing-fails:
+	@mkdir -p $(TIMING)/fault
+	rm -f $(TIMING)/fault/*.json
+	$(call timing_run,flat,slow,$(TIMING)/fault,tests/cases/flat_timing_faults.tcl)
+	$(call timing_run,flat,fast,$(TIMING)/fault,tests/cases/flat_timing_faults.tcl)
+	@$(call expect_failure,flat_timing,python3 scripts/flat_timing_table.py $(TIMING)/fault,$(TIMING)/fault/table.log)
 
-.PHONY: check-power-top
-check-power-top: $(POWER)/larvikite_sre/power.json
 .PRECIOUS: $(CHECKS)/sram_enable/%.log $(CHECKS)/sram_enable_full/%.log $(POWER)/activity/%.saif $(POWER)/top_activity/%.saif

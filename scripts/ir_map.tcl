@@ -10,7 +10,17 @@ file mkdir $out
 set scale 1.25
 set sram_full_load 2.0e-3
 set supply 0.70
-set limits {sre_lane 0.5 larvikite_sre 2.5}
+set both_limit 3.0
+
+# Each level's share of the drop, from its sign-off limits
+set channel [open [file join [file dirname [info script]] .. signoff $level.limits.toml]]
+set limits_text [read $channel]
+close $channel
+if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} $limits_text -> share]} {
+    error "ir_map: no ir_drop_pct in signoff/$level.limits.toml"
+}
+# The limit holds at full load, and drop scales with the load
+set share [expr {$share * $scale}]
 
 # Technology, with the typical libraries, since power is judged at TT
 set lefs $::env(LEF_FILES)
@@ -138,9 +148,9 @@ foreach net {VDD VSS} {
     }
     set percent [expr {100.0 * $worst / $supply}]
     dict set results $net [list $worst $percent]
-    set verdict [expr {$percent <= [dict get $limits $level] ? "PASS" : "FAIL"}]
+    set verdict [expr {$percent <= $share ? "PASS" : "FAIL"}]
     puts [format "ir_map: %s %s worst drop %.2f mV, %.3f%% of %.2f V (level's share %.1f%%) %s" \
-        $level $net [expr {$worst * 1e3}] $percent $supply [dict get $limits $level] $verdict]
+        $level $net [expr {$worst * 1e3}] $percent $supply $share $verdict]
     if {$verdict eq "FAIL"} { set status FAIL }
 
     # Drops of the two levels add
@@ -149,8 +159,8 @@ foreach net {VDD VSS} {
             error "ir_map: no $net drop in $::env(LANE_IR)"
         }
         set both [expr {$percent + $lane_percent}]
-        set verdict [expr {$both <= 3.0 ? "PASS" : "FAIL"}]
-        puts [format "ir_map: %s both levels %.3f%% (at most 3%%) %s" $net $both $verdict]
+        set verdict [expr {$both <= $both_limit ? "PASS" : "FAIL"}]
+        puts [format "ir_map: %s both levels %.3f%% (at most %.0f%%) %s" $net $both $both_limit $verdict]
         if {$verdict eq "FAIL"} { set status FAIL }
     }
 }
@@ -177,7 +187,7 @@ puts $channel "  \"activity\": [expr {$estimate ? $default_activity : "null"}],"
 puts $channel "  \"scale\": $scale,"
 puts $channel "  \"load_w\": [format %.6g $load],"
 puts $channel "  \"supply_v\": $supply,"
-puts $channel "  \"share_pct\": [dict get $limits $level],"
+puts $channel "  \"share_pct\": $share,"
 puts $channel "  \"nets\": {"
 set entries {}
 dict for {net figures} $results {
