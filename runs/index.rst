@@ -135,6 +135,17 @@ sre_lane
      - 0
      - 37,785 placed (29,638 synthesis); 234.8 x 117.7 um, 55.5%; IR 0.342%
      - whole sign-off: every check but mutants (24 of 30) passes
+   * - L12
+     - commit 84fb873 (late chunk of an errored segment not counted), routed repair held to the setup margin
+     - sign-off
+     - +34.5
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 38,273 placed (29,186 synthesis); 234.576 x 117.72 um, 56.0%
+     - whole sign-off on commit 40e5c70: every check passes but the open-list row and record of the lane before
+       (``lane_route_signoff.rst``)
 
 larvikite_sre
 =============
@@ -305,3 +316,43 @@ clock tree), so its figures are estimates until the lane views come from a route
      - -
      - -
      - ``top_cts.rst``
+   * - K2
+     - sliced egress pick registers, regions ended after placement, crosstalk cures off at global route
+     - global route
+     - -7.2
+     - -0.03
+     - +35.5 / +10.2
+     - 28
+     - -
+     - 113,237
+     - ``top_route.rst``
+   * - R1
+     - port boxes over 80% of the pins, spread strips, zero overflow; lane of commit f6bcd8c
+     - final
+     - +11.3
+     - 0
+     - +43.1 / +12.4
+     - 0
+     - 0
+     - 118,179
+     - ``top_route.rst``
+   * - R2
+     - lane with the window fix (234.576 um), decap fill, scan tie nets renamed (commit 40e5c70)
+     - final
+     - +0.7 (sign-off +5.3)
+     - 0
+     - +29.6 / +10.0 (sign-off FF +8.2)
+     - 0
+     - 0
+     - 110,365; 55,491 synthesis
+     - ``top_route.rst``
+   * - R3
+     - a synchronizer's second stage follows one first stage only (commit 59629c0)
+     - final
+     - +2.9
+     - 0
+     - +44.3 / +14.9
+     - 0
+     - 0
+     - 114,303; 55,491 synthesis
+     - ``top_route.rst``
