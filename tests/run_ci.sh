@@ -4,7 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
-jobs=${CI_JOBS:-5}
+# The top's mutant check is the longest step, so it gets the most jobs
+top_jobs=${CI_TOP_JOBS:-8}
+lane_jobs=${CI_LANE_JOBS:-4}
 
 passed=0
 failed=0
@@ -27,7 +29,7 @@ step() {
 
 # Function checks of both levels; the lane is tested through the top bench
 signoff_function() {
-    signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "build/signoff/ci_$1"
+    signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j "$2" --out "build/signoff/ci_$1"
 }
 
 # Unit tests of each unit and of the reference model
@@ -42,9 +44,9 @@ unit_tests() {
 step unit_tests unit_tests
 
 # The two function runs and the flow run side by side; their reports print in order
-step signoff_larvikite_sre signoff_function larvikite_sre > "$logs/step_top.txt" &
+step signoff_larvikite_sre signoff_function larvikite_sre "$top_jobs" > "$logs/step_top.txt" &
 top=$!
-step signoff_sre_lane signoff_function sre_lane > "$logs/step_lane.txt" &
+step signoff_sre_lane signoff_function sre_lane "$lane_jobs" > "$logs/step_lane.txt" &
 lane=$!
 step flow make ci-flow > "$logs/step_flow.txt" &
 flow=$!
