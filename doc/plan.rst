@@ -212,9 +212,9 @@ At 24,000 cells, a quarter of them scan flops of 0.36 um2 and the rest about 0.1
 the lane's cells take about 4,000 um2. With 9,337 um2 of SRAM at 53% utilization the
 core is about 25,100 um2, which as a 2:1 rectangle is about 224 x 112 um. The flow sizes the
 core from the synthesized netlist instead: cells after the scan swap (about 5,100 um2), the
-SRAMs and about 2,650 taps at 53%, snapped to rows and sites, which gives 234.8 x 117.7 um
-for the lane at ``MERGE_WIDTH`` = 2 (55.5% once the tree, repair buffers and hold buffers are
-in). The two SRAMs of a stack stand 0.96 um (20 M4 pitches) apart with a 6 um keep-out, so
+SRAMs and about 2,650 taps at 53%, snapped to rows and sites, which gives 234.576 x 117.72 um
+(27,614 um2) for the lane at ``MERGE_WIDTH`` = 2 (56.0% once the tree, repair buffers and hold
+buffers are in). The two SRAMs of a stack stand 0.96 um (20 M4 pitches) apart with a 6 um keep-out, so
 that the pins at the stack's joint and beside each pin field can be routed.
 
 All lane signal pins lie on one long edge, the band edge, in data-flow order from west
@@ -230,8 +230,8 @@ The top is a 2:1 rectangle. Lanes 0 to 3 form the south row (orientation R0) and
 to 7 the north row (MX), so every lane's pin edge faces the horizontal band between the
 rows. Channels between lanes in a row are at most 10 um. With lanes of 224 x 112 um the
 rows would be about 926 um long, the die about 936 x 468 um and the band about 230 um high.
-The lanes as built give a die of 977.9 x 489.0 um with 9.98 um channels and a band 243.8 um
-high.
+The lanes as built (234.576 x 117.72 um) give a die of 978.352 x 489.176 um (478,586 um2)
+with the lanes at x = 5.040 + 244.560 n um, 9.98 um channels and a band 243.54 um high.
 
 The band carries the top's logic and its horizontal buses: about 2,300 neighbor ingress
 wires from the west and 2,300 result wires to the east, against about 14,000 horizontal
@@ -323,3 +323,11 @@ Budgets
    * - lane ports
      - inputs arrive at 444.5 ps, outputs are due by 355.6 ps
      - each lane port's other register sits in the band next to the lane's pin; inputs get half the period outside the lane, outputs 60% of it, and the rest (417 ps for inputs, 329 ps for outputs, after uncertainty) is inside the lane
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 84fb873, the window fix for a late chunk of an errored segment.
+Line and branch coverage then stood at 99.8% and 98.7% for the lane and 99.6% and 98.6% for
+the top, and CI runs the coverage check at both levels. From here on an RTL change needs a
+reason from a report, a review or a failing test, and its commit message names it.
