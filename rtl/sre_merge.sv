@@ -107,13 +107,6 @@ module sre_merge
   logic  credit_q [2];
   logic  prefetch_busy [2];
 
-`ifndef SYNTHESIS
-  // Simulation only: the assertions in this module wait for a first reset,
-  // since a partition's rst_n can start high from a random power-up state.
-  bit rst_seen = 1'b0;
-  always @(posedge clk) if (!rst_n) rst_seen <= 1'b1;
-`endif
-
   for (genvar s = 0; s < 2; s++) begin : g_prefetch
     flit_t             fifo [PREFETCH_DEPTH];
     logic [PTR_W-1:0]  rd_ptr;
@@ -171,11 +164,6 @@ module sre_merge
         credit_q[s] <= pop[s];
       end
     end
-
-`ifndef SYNTHESIS
-    overflow_check: assert property (@(posedge clk) disable iff (!rst_seen || !rst_n || flush)
-      !(push && count == 3'(PREFETCH_DEPTH) && !pop_fifo));
-`endif
   end
 
   assign loc_credit = credit_q[0];

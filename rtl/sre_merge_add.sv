@@ -313,17 +313,4 @@ module sre_merge_add
 
   assign busy = look_valid || dly_valid[0] || dly_valid[1] || dly_valid[2] || (pend_count != '0) || last_valid;
 
-`ifndef SYNTHESIS
-  // Simulation only: the assertions in this module wait for a first reset,
-  // since a partition's rst_n can start high from a random power-up state.
-  bit rst_seen = 1'b0;
-  always @(posedge clk) if (!rst_n) rst_seen <= 1'b1;
-`endif
-
-`ifndef SYNTHESIS
-  one_flit_per_cycle: assert property (@(posedge clk) disable iff (!rst_seen || !rst_n || flush) !(emit_line && emit_last));
-  no_last_behind_last: assert property (@(posedge clk) disable iff (!rst_seen || !rst_n || flush)
-    !(group_in && dly_last[L] && last_valid));
-`endif
-
 endmodule

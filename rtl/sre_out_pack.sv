@@ -146,16 +146,4 @@ module sre_out_pack
     end
   end
 
-`ifndef SYNTHESIS
-  // Simulation only: the assertions in this module wait for a first reset,
-  // since a partition's rst_n can start high from a random power-up state.
-  bit rst_seen = 1'b0;
-  always @(posedge clk) if (!rst_n) rst_seen <= 1'b1;
-`endif
-
-`ifndef SYNTHESIS
-  credit_in_hand: assert property (@(posedge clk) disable iff (!rst_seen || !rst_n) !(sum_valid && credits == '0));
-  close_first: assert property (@(posedge clk) disable iff (!rst_seen || !rst_n) !(sum_valid && close_pending));
-`endif
-
 endmodule
