@@ -54,7 +54,6 @@
   "bench": {
     "top": "larvikite_sre_tb",
     "files": [
-      "tb/sre_lane_checks.sv",
       "tb/sre_ref_pkg.sv",
       "tb/sre_tb_pkg.sv",
       "tb/larvikite_sre_tb.sv"

@@ -42,7 +42,6 @@
       "rtl/sre_csr.sv",
       "rtl/sre_power_ctrl.sv",
       "rtl/larvikite_sre.sv",
-      "tb/sre_lane_checks.sv",
       "tb/sre_ref_pkg.sv",
       "tb/sre_tb_pkg.sv",
       "tb/larvikite_sre_tb.sv"

@@ -164,6 +164,13 @@ module sre_merge
         credit_q[s] <= pop[s];
       end
     end
+
+`ifndef SYNTHESIS
+    // Time 0 is left out: from a random start state the first clock edge comes before
+    // the reset pin has reached rst_n.
+    overflow_check: assert property (@(posedge clk) disable iff ($time == 0 || !rst_n || flush)
+      !(push && count == 3'(PREFETCH_DEPTH) && !pop_fifo));
+`endif
   end
 
   assign loc_credit = credit_q[0];

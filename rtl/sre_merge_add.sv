@@ -313,4 +313,12 @@ module sre_merge_add
 
   assign busy = look_valid || dly_valid[0] || dly_valid[1] || dly_valid[2] || (pend_count != '0) || last_valid;
 
+`ifndef SYNTHESIS
+  // Time 0 is left out: from a random start state the first clock edge comes before
+  // the reset pin has reached rst_n.
+  one_flit_per_cycle: assert property (@(posedge clk) disable iff ($time == 0 || !rst_n || flush) !(emit_line && emit_last));
+  no_last_behind_last: assert property (@(posedge clk) disable iff ($time == 0 || !rst_n || flush)
+    !(group_in && dly_last[L] && last_valid));
+`endif
+
 endmodule

@@ -146,4 +146,11 @@ module sre_out_pack
     end
   end
 
+`ifndef SYNTHESIS
+  // Time 0 is left out: from a random start state the first clock edge comes before
+  // the reset pin has reached rst_n.
+  credit_in_hand: assert property (@(posedge clk) disable iff ($time == 0 || !rst_n) !(sum_valid && credits == '0));
+  close_first: assert property (@(posedge clk) disable iff ($time == 0 || !rst_n) !(sum_valid && close_pending));
+`endif
+
 endmodule

@@ -24,7 +24,6 @@ rtl/sre_power_ctrl.sv
 rtl/larvikite_sre.sv
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tb/models/fakeram7_64x256.sv
-tb/sre_lane_checks.sv
 tb/sre_ref_pkg.sv
 tb/sre_tb_pkg.sv
 tb/larvikite_sre_tb.sv

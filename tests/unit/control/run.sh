@@ -39,7 +39,7 @@ lane_rtl() {
   echo "$rtl/sre_pkg.sv" "$root/tb/sre_ref_pkg.sv" "$rtl/sre_sram_64x256.sv" "$rtl/sre_reorder.sv" \
        "$1" "$rtl/sre_bist.sv" "$rtl/sre_ingress.sv" "$rtl/sre_window.sv" \
        "$rtl/sre_credit.sv" "$rtl/sre_lane_csr.sv" "$rtl/sre_fp32_add.sv" "$rtl/sre_merge.sv" \
-       "$rtl/sre_merge_add.sv" "$rtl/sre_out_pack.sv" "$rtl/sre_lane.sv" "$sram" "$root/tb/sre_lane_checks.sv"
+       "$rtl/sre_merge_add.sv" "$rtl/sre_out_pack.sv" "$rtl/sre_lane.sv" "$sram"
 }
 
 run local tb_local "$rtl/sre_pkg.sv" "$rtl/sre_ingress.sv" "$here/tb_local.sv"

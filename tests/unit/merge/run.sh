@@ -10,7 +10,6 @@ seed=${1:-1}
 mkdir -p "$out"
 rtl="$root/rtl/sre_pkg.sv $root/rtl/sre_fp32_add.sv $root/rtl/sre_merge.sv $root/rtl/sre_merge_add.sv $root/rtl/sre_out_pack.sv"
 common="$here/merge_model_pkg.sv $here/fp32_ref.c"
-checks="$root/tb/sre_lane_checks.sv"
 opts="--binary --timing --assert -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style"
 
 # build NAME TOP FILES..
@@ -25,7 +24,7 @@ build() {
 build tb_merge_model tb_merge_model $common "$here/tb_merge_model.sv"
 build tb_fp32_add tb_fp32_add $root/rtl/sre_fp32_add.sv $common "$here/tb_fp32_add.sv"
 for width in 4 2; do
-  build tb_merge_path_w$width tb_merge_path -GMERGE_WIDTH=$width $rtl $checks $common "$here/tb_merge_path.sv"
+  build tb_merge_path_w$width tb_merge_path -GMERGE_WIDTH=$width $rtl $common "$here/tb_merge_path.sv"
 done
 
 "$out/obj_tb_merge_model/tb_merge_model" +seed=$seed
