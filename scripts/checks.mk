@@ -261,9 +261,18 @@ check-ir-fails: $(POWER)/sre_lane/power.json
 # hold at the fast one, beside the lane alone and the top on the lane's views
 TIMING := $(CHECKS)/timing
 TIMING_RUNS := $(foreach view,flat views lane,$(view).slow $(view).fast)
+
+# Wires as the sign-off extracted them for each level and corner, so that a lane's paths
+# read as in its own sign-off. The flow's extraction gives about 13% more capacitance on
+# the same nets (lane net _11640_: 1.92 fF against 1.66 fF). TIMING_PARASITICS=flow
+# takes the flow's files instead; a missing file stops the run.
+TIMING_PARASITICS ?= signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
+timing_spef = $(if $(filter flow,$(TIMING_PARASITICS)),$(if $(filter lane,$(1)),$(LANE_SPEF),$(TOP_SPEF)),$(SIGNOFF_OUT)/$(if $(filter lane,$(1)),sre_lane,larvikite_sre)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef)
 timing_run = env TIMING_VIEW=$(1) TIMING_CORNER=$(2) TIMING_OUT=$(3) TIMING_CASE=$(4) \
 	TIMING_SDC=constraints/$(if $(filter lane,$(1)),sre_lane,larvikite_sre).sdc \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(call timing_spef,top,$(2)) \
+	LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(call timing_spef,lane,$(2)) \
 	LANE_VIEW_LIB=$(LANE_VIEWS)/sre_lane_$(2).lib \
 	$(call pnr_try,scripts/flat_timing.tcl,$(3)/$(1).$(2).log)
 

@@ -97,7 +97,18 @@ foreach line [split $annotation "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> pin_name]} continue
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] == 0} { set pin [get_pins -quiet [string map {\\ {}} $pin_name]] }
-    if {[llength $pin] == 0} { error "flat_timing: unannotated driver $pin_name not found" }
+
+    # An input port of the level drives its net too, and counts if the net has loads
+    if {[llength $pin] == 0} {
+        set port [get_ports -quiet $pin_name]
+        if {[llength $port] == 0} { set port [get_ports -quiet [string map {\\ {}} $pin_name]] }
+        if {[llength $port] == 0} { error "flat_timing: unannotated driver $pin_name not found" }
+        set net [get_nets -quiet [get_full_name $port]]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend missing $pin_name
+        }
+        continue
+    }
     if {[tied $pin]} continue
     set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
     set ports [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]
