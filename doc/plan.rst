@@ -331,3 +331,9 @@ The RTL is frozen at commit 84fb873, the window fix for a late chunk of an error
 Line and branch coverage then stood at 99.8% and 98.7% for the lane and 99.6% and 98.6% for
 the top, and CI runs the coverage check at both levels. From here on an RTL change needs a
 reason from a report, a review or a failing test, and its commit message names it.
+
+One change has been made since the freeze, in commit 5d861ae. The top's gate-level runs from
+random start states stopped at time 0 on the lane assertion ``credit_in_hand``, because the
+lane's first clock edge comes before the reset pin's low level has passed the top's reset
+synchronizer. The five lane assertions now leave out time 0. They are simulation-only code, so
+both synthesized netlists stay byte-identical.
