@@ -1,7 +1,7 @@
 # Top final database: fill, supplies, then timing and figures on extracted wires
 set corners {slow fast}
 source $::env(FLOW_DIR)/larvikite_sre/setup.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # Fill
 filler_placement $fill_cells

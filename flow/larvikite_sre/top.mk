@@ -73,8 +73,8 @@ $(TOP_DIR)/larvikite_sre_place.png: $(TOP_DIR)/3_place.def scripts/layout_image.
 .PHONY: image-larvikite_sre
 image-larvikite_sre: $(TOP_DIR)/larvikite_sre_place.png
 
-# Stages after placement: clock tree, global route, detailed route, fill and the final
-# database, each from the one before
+# Stages after placement: clock tree, global route, detailed route, the wiring ECO, fill
+# and the final database, each from the one before
 TOP_SDC := constraints/larvikite_sre.sdc
 TOP_STAGE_INPUTS := $(addprefix $(FLOW_DIR)/larvikite_sre/,setup.tcl settings.tcl) $(TOP_SDC) \
 	$(FLOW_LIB) $(PNR_HOOKS) $(TOP_PNR_HOOKS) $(LANE_LEF) $(LANE_TIMING)
@@ -89,7 +89,15 @@ endef
 $(eval $(call top_stage,3_place,cts,4_cts))
 $(eval $(call top_stage,4_cts,grt,5_1_grt))
 $(eval $(call top_stage,5_1_grt,route,5_2_route))
-$(eval $(call top_stage,5_2_route,final,6_final))
+$(eval $(call top_stage,5_2_route,eco,5_3_eco))
+$(eval $(call top_stage,5_3_eco,final,6_final))
+
+# The wiring ECO reads the lane's shapes that reach past its outline, from the lane's GDS
+export LANE_SPILL := $(TOP_DIR)/lane/sre_lane.spill
+$(LANE_SPILL): $(BUILD)/sre_lane/6_final.gds $(FLOW_DIR)/larvikite_sre/lane_spill.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_DIR)/larvikite_sre/lane_spill.py --gds $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@
+$(TOP_DIR)/eco.stamp: $(LANE_SPILL)
 
 # Written with the database; the empty recipe has make look at their dates again
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb ;
@@ -112,7 +120,8 @@ $(TOP_DIR)/larvikite_sre.png: $(TOP_DIR)/6_final.def scripts/layout_image.tcl
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl > $(TOP_DIR)/image_final.log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/image_final.log; exit 1; }
 
-.PHONY: cts-larvikite_sre grt-larvikite_sre route-larvikite_sre gds-larvikite_sre image-final-larvikite_sre
+eco-larvikite_sre: $(TOP_DIR)/5_3_eco.odb
+.PHONY: eco-larvikite_sre cts-larvikite_sre grt-larvikite_sre route-larvikite_sre gds-larvikite_sre image-final-larvikite_sre
 cts-larvikite_sre: $(TOP_DIR)/4_cts.odb
 grt-larvikite_sre: $(TOP_DIR)/5_1_grt.odb
 route-larvikite_sre: $(TOP_DIR)/6_final.odb
