@@ -1,6 +1,7 @@
-# Top wiring ECO on the routed database: the lane's shapes past its outline become
-# obstructions, the top's nets that come within spacing of them lose their wires and are
-# routed again inside their guides, and the obstructions go once routing is done.
+# Top ECO on the routed database. The lane's shapes past its outline become obstructions,
+# the top's nets that come within spacing of them lose their wires and are routed again
+# inside their guides, and the obstructions go once routing is done. Then a few cells
+# change threshold voltage in place, which needs no new wiring.
 #
 # Why: the top's copy of the lane abstract ends its obstructions at the lane's outline
 # (they covered the lane's pins before), while the lane's supply via stacks on its edge
@@ -178,6 +179,26 @@ foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
 }
 utl::report "eco: rerouted [llength $before] nets with no violation; [llength $after] nets within [microns $reach] um of a spill shape after routing"
+
+# Threshold swaps, same footprint and pins. Flat timing across the hierarchy read -0.3 ps
+# at SS on egr_grant[1] to u_egress.g_lane[7].read_ptr_q[1], whose first buffer (RVT,
+# 16.6 fF, 77 ps) is slow; its port budget counts from a mean clock arrival that takes in
+# the lanes' registers, 7 ps later than on the lane views.
+set swaps {
+    rebuffer16 BUFx2_ASAP7_75t_SL
+}
+foreach {name cell} $swaps {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name" }
+    set old [$inst getMaster]
+    set new [[ord::get_db] findMaster $cell]
+    if {$new eq "NULL"} { error "eco: no cell $cell" }
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+        error "eco: $cell does not fit the footprint of [$old getName]"
+    }
+    if {![$inst swapMaster $new]} { error "eco: $name could not take $cell" }
+    utl::report "eco: $name [$old getName] -> $cell"
+}
 
 # Timing on extracted wires
 set rules $platform/rcx_patterns.rules
