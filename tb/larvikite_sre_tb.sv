@@ -1486,6 +1486,7 @@ module larvikite_sre_tb;
   // the chunk has arrived.
   task automatic test_hop_error();
     sre_tb_segment alone;
+    sre_tb_segment cut;
     flit_t chunk;
     env.grant_mode[env.port_of_lane[0]] = GRANT_LOW;
     alone = env.new_segment(0, KIND_FIRST_HOP, 600, 0, 0, -1, 3);
@@ -1504,6 +1505,27 @@ module larvikite_sre_tb;
     if (!alone.closed_err)
       env.fail("lane 0: first-hop segment that took a neighbor chunk closed without err");
     check_counters(0, 1, 1, 0, 0);
+
+    // A header that cuts a kept chunk of its own segment: the cut chunk is dropped and the
+    // header's chunk discarded, so the segment is granted one chunk further for each, up to
+    // seq 3 (Neighbor link and window tracker rules, section Where the RTL differs from the
+    // models). The neighbor holds chunk 2 until then, so nothing else moves the grant.
+    set_credits(0, 2);
+    env.reorder_pct[0] = 0;
+    cut = env.new_segment(0, KIND_OVERLAP, 300, 5 * 64, 40, -1, 5);
+    cut.short_chunk = 0;
+    cut.short_length = 2;
+    cut.neighbor_cap = 2;
+    env.add_segment(cut);
+    env.add_segment(env.new_segment(0, KIND_OVERLAP, 100, 100, 40));
+    for (int i = 0; i < 3000 && cut.limit_seen < 3; i++)
+      cycles(1);
+    expect_limit(cut, 3, "segment whose chunk 0 was cut by the header of chunk 1");
+    cut.neighbor_cap = -1;
+    drain(20000, "chunk cut by the next header");
+    if (!cut.closed_err)
+      env.fail("lane 0: segment with a chunk cut by the next header closed without err");
+    check_counters(0, 2, 2, 0, 0);
   endtask
 
   // Every segment number errors by an aborted chunk, then by a bad header, with one credit, so
@@ -1632,6 +1654,39 @@ module larvikite_sre_tb;
     env.cut_chunks[l] = 1'b0;
   endtask
 
+  // Streams of one- to three-flit chunks, so that the reads of one bank come back to back across
+  // chunk ends. The egress is held until both memories have filled, then the merge reads one
+  // stream at full rate while the link refills it, and writes meet reads of their bank: local
+  // keys first, then neighbor keys first.
+  task automatic control_short_chunks(int l);
+    set_credits(l, 16);
+    env.cut_chunks[l] = 1'b1;
+    env.cut_min[l] = 1;
+    env.cut_max[l] = 3;
+    env.reorder_pct[l] = 0;
+    for (int order = 0; order < 2; order++) begin
+      sre_tb_segment seg;
+      pair_t all[$];
+      seg = env.new_segment(l, KIND_BLOCKS, 240, 240, 0);
+      if ((seg.neighbor_pairs[0].key < seg.local_pairs[0].key) == (order == 0))
+        all = {seg.neighbor_pairs, seg.local_pairs};
+      else
+        all = {seg.local_pairs, seg.neighbor_pairs};
+      seg.local_pairs = all[0:239];
+      seg.neighbor_pairs = all[240:$];
+      env.grant_mode[env.port_of_lane[l]] = GRANT_LOW;
+      env.add_segment(seg);
+      cycles(300);
+      env.grant_mode[env.port_of_lane[l]] = GRANT_HIGH;
+      for (int i = 0; i < 5000 && env.out_queue[l].size() > 0; i++)
+        cycles(1);
+    end
+    env.cut_chunks[l] = 1'b0;
+    env.cut_max[l] = CHUNK_FLITS;
+    env.reorder_pct[l] = 30;
+    set_credits(l, 4);
+  endtask
+
   task automatic test_control();
     int drops[LANES];
     fork
@@ -1691,6 +1746,19 @@ module larvikite_sre_tb;
       control_window_fill(7);
     join
     drain(30000, "window fill");
+
+    step("short chunks read as they arrive");
+    fork
+      control_short_chunks(0);
+      control_short_chunks(1);
+      control_short_chunks(2);
+      control_short_chunks(3);
+      control_short_chunks(4);
+      control_short_chunks(5);
+      control_short_chunks(6);
+      control_short_chunks(7);
+    join
+    drain(30000, "short chunks");
     for (int l = 0; l < LANES; l++)
       check_counters(l, drops[l] + 2 * SEGMENTS, drops[l] + 2 * SEGMENTS, l == 4, l == 4);
 

@@ -53,6 +53,8 @@ package sre_tb_pkg;
     // neighbor faults
     int bad_chunk = -1;
     int bad_body_chunk = -1;
+    int short_chunk = -1;
+    int short_length = 0;
     bit uncredited = 1'b0;
 
     // release control
@@ -399,7 +401,7 @@ package sre_tb_pkg;
         seg.expected[0].data[32] ^= 1'b1;
       end
       if (local_err || neighbor_err || bad_local_chunk >= 0 || seg.bad_chunk >= 0 || seg.bad_body_chunk >= 0
-          || seg.uncredited)
+          || seg.short_chunk >= 0 || seg.uncredited)
         seg.close = CLOSE_ERR;
       local_queue[l].push_back(seg);
       out_queue[l].push_back(seg);
@@ -535,6 +537,15 @@ package sre_tb_pkg;
       if (side_sop(flit.side))
         seg.chunks_taken++;
       neighbor_position[l]++;
+      // a chunk cut short ends without eop, and the next chunk's header follows at once
+      if (neighbor_chunk[l] == seg.short_chunk
+          && neighbor_position[l] == seg.chunk_start[neighbor_chunk[l]] + seg.short_length) begin
+        seg.chunk_sent[neighbor_chunk[l]] = 1'b1;
+        seg.short_chunk = -1;
+        neighbor_segment[l] = null;
+        neighbor_chunk[l] = -1;
+        return;
+      end
       if (neighbor_position[l] == seg.chunk_start[neighbor_chunk[l]] + seg.chunk_length[neighbor_chunk[l]]) begin
         seg.chunk_sent[neighbor_chunk[l]] = 1'b1;
         if (side_eos(flit.side)) begin
@@ -657,7 +668,9 @@ package sre_tb_pkg;
                          cycle - seg.eos_cycle));
         if (seq > seg.limit_seen)
           seg.limit_seen = seq;
-        if (seg.close == CLOSE_CLEAN && seq > seg.chunks_taken + effective_credits(seg.credits) - 1)
+        // An errored segment grants one chunk further per chunk that it drops or discards, so
+        // the bound of a healthy one holds for it too
+        if (seq > seg.chunks_taken + effective_credits(seg.credits) - 1)
           fail($sformatf("lane %0d: grant up to seq %0d of segment %0d with %0d chunks taken and %0d credits",
                          l, seq, number, seg.chunks_taken, effective_credits(seg.credits)));
       end
