@@ -6,8 +6,8 @@ One row per run of the flow that decided something, newest last within each leve
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derate and 27 ps setup
 uncertainty; before the clock tree, clocks are ideal and parasitics are estimated from
 placement. Area is the placed standard-cell area without taps. A dash means the run did
-not reach that stage. The records next to this file give cause and fix for the runs
-that decided something.
+not reach that stage. The run record named in the last column, by its title, gives cause
+and fix.
 
 sre_lane
 ========
@@ -34,7 +34,7 @@ sre_lane
      - -
      - -
      - 46,613 placed (42,439 synthesis); die 251.8 x 126.4 um
-     - ``lane_timing_first.rst``
+     - "Lane placement timing, first six runs"
    * - L2
      - as L1
      - placement with repair
@@ -44,7 +44,7 @@ sre_lane
      - -
      - -
      - as L1
-     - ``lane_timing_first.rst``
+     - "Lane placement timing, first six runs"
    * - L3
      - lane fixes, MERGE_WIDTH 4
      - placement, SLVT allowed
@@ -54,7 +54,7 @@ sre_lane
      - -
      - -
      - -
-     - ``lane_timing_first.rst``
+     - "Lane placement timing, first six runs"
    * - L4
      - MERGE_WIDTH 2, medium synthesis effort
      - placement
@@ -64,7 +64,7 @@ sre_lane
      - -
      - -
      - -
-     - ``lane_timing_first.rst``
+     - "Lane placement timing, first six runs"
    * - L5
      - as L4, high synthesis effort
      - placement
@@ -74,7 +74,7 @@ sre_lane
      - -
      - -
      - -
-     - ``lane_timing_first.rst``
+     - "Lane placement timing, first six runs"
    * - L6
      - payload resets removed, MERGE_WIDTH 2
      - placement
@@ -84,7 +84,7 @@ sre_lane
      - -
      - -
      - 32,345 placed (28,592 synthesis); die 234.2 x 117.2 um, 53.8%
-     - ``lane_timing_first.rst``
+     - "Lane placement timing, first six runs"
    * - L7
      - MERGE_WIDTH 2, 23:44 RTL; SRAM stacks 0.96 um apart, 6 um keep-out
      - routed, filled
@@ -94,7 +94,7 @@ sre_lane
      - 0
      - 0
      - 35,669 cells, 55.0%
-     - ``lane_route_signoff.rst`` (run 7)
+     - "Lane runs: clock tree to sign-off" (run 7)
    * - L8
      - as L7, whole sign-off
      - sign-off
@@ -104,7 +104,7 @@ sre_lane
      - 0
      - 0 (deck)
      - as L7; IR 0.516% over the 0.4% limit
-     - ``lane_route_signoff.rst`` (run 8)
+     - "Lane runs: clock tree to sign-off" (run 8)
    * - L9
      - M5 straps at 2.7 um, placement density 0.50, port nets kept, routed hold repair
      - routed, filled
@@ -114,7 +114,7 @@ sre_lane
      - 0
      - 0
      - 36,478 cells, 55.6%
-     - ``lane_route_signoff.rst`` (runs 9 to 12)
+     - "Lane runs: clock tree to sign-off" (runs 9 to 12)
    * - L10
      - as L9, whole sign-off
      - sign-off
@@ -124,7 +124,7 @@ sre_lane
      - 0
      - 0 (deck)
      - IR 0.274%; every check but mutants passes
-     - ``lane_route_signoff.rst`` (run 12)
+     - "Lane runs: clock tree to sign-off" (run 12)
    * - L11
      - commit d565852 (tracker entry held until the merge closes it), L9's flow
      - sign-off
@@ -145,7 +145,7 @@ sre_lane
      - 0
      - 38,273 placed (29,186 synthesis); 234.576 x 117.72 um, 56.0%
      - whole sign-off on commit 40e5c70: every check passes but the open-list row and record of the lane before
-       (``lane_route_signoff.rst``)
+       ("Lane runs: clock tree to sign-off")
 
 larvikite_sre
 =============
@@ -175,7 +175,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 480,576
      - -
      - -
-     - ``top_place_regions.rst``
+     - "Top placement: regions for the edge stages"
    * - T2
      - regions; whole egress at the east edge
      - placement
@@ -185,7 +185,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 251,191
      - -
      - -
-     - ``top_place_regions.rst``
+     - "Top placement: regions for the edge stages"
    * - T3
      - east region holds only the port registers
      - placement
@@ -195,7 +195,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 1,429
      - -
      - -
-     - ``top_place_regions.rst``
+     - "Top placement: regions for the edge stages"
    * - T4
      - FIFO control at the east too
      - placement
@@ -205,7 +205,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - -
      - -
      - -
-     - ``top_place_regions.rst``
+     - "Top placement: regions for the edge stages"
    * - T5
      - gates feeding only the egress in the east region
      - placement
@@ -215,7 +215,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 2,208
      - -
      - -
-     - ``top_place_regions.rst``
+     - "Top placement: regions for the edge stages"
    * - T6
      - project SDC, reduced top RTL, repair at placement
      - placement
@@ -225,7 +225,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 10,762
      - -
      - -
-     - ``top_place_regions.rst``
+     - "Top placement: regions for the edge stages"
    * - T7
      - neighbor repeaters 200 um west of their lane
      - placement
@@ -235,7 +235,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 10,293
      - -
      - 53,623 synthesis, about 99,000 placed; die 976.8 x 488.4 um
-     - ``top_place_regions.rst``
+     - "Top placement: regions for the edge stages"
    * - T8
      - RTL with east-edge arbiter inputs and per-region resets, routed lane views, reset constraints
      - placement
@@ -245,7 +245,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 4,712
      - -
      - -
-     - ``top_place_closure.rst``
+     - "Top placement: timing closure"
    * - T9
      - top chain pins moved along the north edge over their flops
      - placement
@@ -255,7 +255,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 6,620
      - -
      - -
-     - ``top_place_closure.rst``
+     - "Top placement: timing closure"
    * - T10
      - egress region stretched to the band's edges (taken back)
      - placement
@@ -265,7 +265,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 42,251
      - -
      - -
-     - ``top_place_closure.rst``
+     - "Top placement: timing closure"
    * - T12
      - east pins kept within the egress region's height
      - placement
@@ -275,7 +275,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 4,868
      - -
      - 53,399 synthesis, 103,024 placed
-     - ``top_place_closure.rst``
+     - "Top placement: timing closure"
    * - T13
      - wider, less dense egress region (taken back)
      - placement
@@ -285,7 +285,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 4,268
      - -
      - -
-     - ``top_place_closure.rst``
+     - "Top placement: timing closure"
    * - F
      - inclusive regions adopt repair cells, corner density caps, moved and sized clock gates, HB hold cells
      - clock tree
@@ -295,7 +295,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 420
      - -
      - 108,582 placed
-     - ``top_cts.rst``
+     - "Top clock tree and global route trials"
    * - F
      - repair on routed estimates
      - global route
@@ -305,7 +305,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 1,783
      - -
      - 161,697
-     - ``top_cts.rst``
+     - "Top clock tree and global route trials"
    * - I
      - each port's registers at the middle of its pins
      - global route
@@ -315,7 +315,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 63
      - -
      - -
-     - ``top_cts.rst``
+     - "Top clock tree and global route trials"
    * - K2
      - sliced egress pick registers, regions ended after placement, crosstalk cures off at global route
      - global route
@@ -325,7 +325,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 28
      - -
      - 113,237
-     - ``top_route.rst``
+     - "Top detailed route and final layout"
    * - R1
      - port boxes over 80% of the pins, spread strips, zero overflow; lane of commit f6bcd8c
      - final
@@ -335,7 +335,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 0
      - 118,179
-     - ``top_route.rst``
+     - "Top detailed route and final layout"
    * - R2
      - lane with the window fix (234.576 um), decap fill, scan tie nets renamed (commit 40e5c70)
      - final
@@ -345,7 +345,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 0
      - 110,365; 55,491 synthesis
-     - ``top_route.rst``
+     - "Top detailed route and final layout"
    * - R3
      - a synchronizer's second stage follows one first stage only (commit 59629c0)
      - final
@@ -355,4 +355,14 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 0
      - 114,303; 55,491 synthesis
-     - ``top_route.rst``
+     - "Top detailed route and final layout"
+   * - R4
+     - ECO on R3: lane spill shapes as obstructions, six nets rerouted, one input buffer to SLVT (commit ee50968)
+     - final
+     - +2.9
+     - 0
+     - +44.3 / +14.9
+     - 0
+     - 0
+     - 114,303; 55,491 synthesis
+     - "Top ECO at the lanes' edges (R4)"

@@ -10,7 +10,7 @@ gates, 865 to 903 ps) and the staging header pointer into the tracker's limits (
 about 806 ps).
 
 Allowing SLVT (run L3) gained 26 ps. The lane RTL then moved to ``MERGE_WIDTH`` = 2 (see
-``merge_width.rst``), which removed the widest merge paths but left the tracker and the
+"Merge width from trial synthesis"), which removed the widest merge paths but left the tracker and the
 adder (run L4, -61.6 ps). Synthesis at high effort (run L5) met the clock by 22.6 ps. Run
 L6 is the lane after the payload resets came out: -18.9 ps and -63 ps of total slack, with
 the tracker's pool into the credit pick again the worst path.

@@ -21,7 +21,7 @@ larvikite_sre,max_delays_ns,65.7455
 larvikite_sre,merge_rate_share,0.99915
 larvikite_sre,period_ns,0.889
 larvikite_sre,power_mw,405.781
-larvikite_sre,setup_slack_ns,0.006608
+larvikite_sre,setup_slack_ns,0.009514
 larvikite_sre,synth_cells,55483
 larvikite_sre,timed_endpoints,113324
 larvikite_sre,wire_length_um,3.7711e+06
