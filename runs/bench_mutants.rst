@@ -212,3 +212,86 @@ No ``[[coverage.exclude]]`` and no ``[[mutants.keep]]`` is used. Every run of th
 Verilator and in the four-state simulator. Seeds 1 to 30 of ``control`` pass in Verilator except
 the five above, and seeds 1 to 6 of ``resets`` pass. Gate-level simulation was not run in this
 pass.
+
+Fourth pass: a cut chunk and short chunks
+-----------------------------------------
+
+Commit ed417ef changes only the bench, aimed at the survivors that the whole sign-off runs
+of 5d861ae (lane) and a78406e (top) left. The run list and the draw are unchanged.
+
+- ``hop_error`` gains a segment whose kept chunk 0 is cut after two flits by the header of
+  chunk 1. The grant must reach exactly seq 3, one chunk further for each dropped or
+  discarded chunk (interface specification, section Errors), while the neighbor holds
+  chunk 2 back. The segment then closes with ``err`` and ``NBR_DROPS`` rises by one.
+- ``control`` gains a step on all eight lanes with chunks of one to three flits and 16
+  credits. The egress is held for 300 cycles and then released, once with the local keys
+  first and once with the neighbor keys first.
+- The grant bound (sequence at most chunks taken plus credits minus one) now holds for
+  errored segments too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - before
+     - after
+   * - sre_lane
+     - mutants, all
+     - 26 of 30
+     - 26 of 30
+   * - sre_lane
+     - mutants, control
+     - 15 of 20
+     - 17 of 20 (104 and 105 caught)
+   * - sre_lane
+     - lines, branches
+     - 99.77%, 98.67%
+     - 99.92%, 98.84%
+   * - larvikite_sre
+     - mutants, all
+     - 28 of 30
+     - 29 of 30 (4 caught)
+   * - larvikite_sre
+     - mutants, control
+     - 15 of 20
+     - 15 of 20
+   * - larvikite_sre
+     - lines, branches
+     - 99.56%, 98.56%
+     - 99.67%, 98.68%
+
+The lane's "after" is its whole sign-off run on ed417ef (SIGNOFF PASS, 27 passed). The
+top's is its function run on ed417ef (lock, design, bench, coverage, mutants and gatesim, all
+passed, gatesim 24 of 24). The top's whole sign-off ran on ee50968, with the bench before this
+pass.
+
+The survivors left, as we read the RTL and the specification. None of these was proved,
+so each stays a weakness of the bench:
+
+- Lane 5 (``flit_held``) and top 100 (``rd_ready``) delay a read by a cycle with data and
+  order unchanged. At a merge width of 2 the read ports have twice the bandwidth that the
+  merge uses, and the workload figure stays at 1.9983 pairs per cycle with either mutant.
+- Lane 18 loses the reset of ``place_count[5]``, which is read only after its chunk's first
+  flit has written it.
+- Lane 24 clamps the credits at 20 in place of 16. The window never holds more than 16
+  grants ahead, so any value of 16 or more grants the same.
+- Lane 28 (``pick`` bit 0) pushes ``BIST_FAIL`` with its unchanged value one cycle ahead of
+  ``SEG_DONE``, well within the specification's 16-cycle bound for a push.
+- Lane 94 keeps ``dly_err`` through a flush. The error bits are read only with
+  ``dly_valid``, which is cleared.
+- Lane 100 turns the BIST's last element from r0 into r0,w0. The memories still end at 0
+  and no fail bit changes. Only the BIST takes 704 accesses in place of 640, and the
+  specification gives no bound on its length.
+- Lane 107 (``ent_passed`` stuck at 1). An entry is released only on the merge's close,
+  which comes after both streams' last flits, so the window has passed the segment by then.
+- Top 19 keeps lane 3's clock running while ``POWER_STATUS`` shows it stopped. A stopped
+  lane is quiet, so only power changes, and the bench cannot see a lane's clock in the
+  flattened netlists.
+- Top 101 (``abort_slot`` term lost). The slot of an aborted chunk is freed by the other
+  term in the same cycle.
+- Top 104 adds SRAM reads during BIST whose data is not used. They show only at the SRAM
+  pins, which the bench cannot reach in the flattened netlists. The project's own SRAM
+  enable check (``make check-sram-enable``) watches those pins, but not on mutants.
+- Top 106 and 110 (``slot_pend``). A chunk's first read comes at least three cycles after
+  its last write, and the reorder buffer stores a flit within two.
