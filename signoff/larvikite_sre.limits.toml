@@ -94,3 +94,10 @@ min = 0.97
 figure = "bench_merge_width"
 min = 2
 max = 4
+
+# Die outline at RTL freeze: 978.352 x 489.176 um, two rows of four lanes of
+# 234.576 x 117.72 um at 53% utilization, channels under 10 um
+[[goal]]
+figure = "die_area_um2"
+min = 478000
+max = 479200

@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Lane outline at RTL freeze: 234.576 x 117.72 um, 53% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 27560
+max = 27670
