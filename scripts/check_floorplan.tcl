@@ -25,8 +25,11 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-if {[$die xMin] != [$core xMin] || [$die yMin] != [$core yMin] || [$die xMax] != [$core xMax] || [$die yMax] != [$core yMax]} {
-    fault "outline: the core is not the die"
+# The core is the die less one row at the north and the south edge, so that no rail or
+# via stack on a row's edge reaches past the outline
+set row [expr {round(0.270 * $dbu)}]
+if {[$die xMin] != [$core xMin] || [$die yMin] + $row != [$core yMin] || [$die xMax] != [$core xMax] || [$die yMax] - $row != [$core yMax]} {
+    fault "outline: the core is not the die less one row at the north and the south edge"
 }
 if {abs($height / $width - $aspect) > 0.01 * $aspect} {
     fault [format "outline: %.2f x %.2f um is not %.2f high for 1 wide" $width $height $aspect]
@@ -41,7 +44,7 @@ if {$used < $utilization - 0.01 || $used > $utilization + 0.05} {
     fault [format "utilization: %.1f%% against %.0f%% (1 point under, 5 over for repair)" [expr {100 * $used}] [expr {100 * $utilization}]]
 }
 
-# SRAM stacks: three stacks of two against the south edge, at both short edges and in
+# SRAM stacks: three stacks of two against the core's south edge, at both short edges and in
 # the middle; pins face the logic strips, never the die edge.
 set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $sram_master} continue; set inst }]
 if {[llength $srams] != $sram_count} { fault "macros: [llength $srams] $sram_master, $sram_count planned" }
@@ -62,7 +65,7 @@ set xs [lsort -real [dict keys $columns]]
 if {[llength $xs] != 3} { fault "macros: [llength $xs] stacks, three planned" }
 foreach x $xs {
     set stack [lsort -real -index 1 [dict get $columns $x]]
-    if {[llength $stack] != 2 || [lindex $stack 0 1] != 0.0} { fault "macros: the stack at x $x is not two SRAMs on the south edge" }
+    if {[llength $stack] != 2 || [lindex $stack 0 1] < [um [$core yMin]] || [lindex $stack 0 1] - [um [$core yMin]] >= 0.048} { fault "macros: the stack at x $x is not two SRAMs on the core's south edge" }
 }
 if {[llength $xs] == 3} {
     set east_end [lindex [dict get $columns [lindex $xs 2]] 0 3]

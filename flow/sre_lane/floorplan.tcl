@@ -8,8 +8,11 @@ read_sdc_strict $::env(SDC_FUNC)
 scan_swap_flops $scan_enable
 
 # Outline
-# A 2:1 rectangle with cells, taps and SRAMs at 53% of the core. The core is the die, so
-# the SRAM stacks can sit flush with its edges and leave no short rows without taps.
+# A 2:1 rectangle with cells, taps and SRAMs at 53% of the die. The core is the die less
+# one row at the north and the south edge: a row's rail is centred on the row's edge, so
+# with rows on the die edge the cells' M1 rails and the grid's via stacks on them reached
+# past the outline (by up to 23 nm on M5), where the top's router could not see them.
+# The SRAM stacks sit flush with the core's edges, and every row keeps its taps.
 set site_width 0.054
 set row_height 0.270
 set block [ord::get_db_block]
@@ -44,11 +47,12 @@ set sites [expr {int(ceil($width / $site_width))}]
 set height [expr {$rows * $row_height}]
 set width [expr {$sites * $site_width}]
 puts [format "floorplan: %.3f x %.3f um, cells %.0f um2, SRAMs %.0f um2" $width $height $cell_area $sram_area]
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list 0 $row_height $width [expr {$height - $row_height}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # SRAM stacks
-# Three stacks of two against the south edge, at the west edge, in the middle and at the
+# Three stacks of two on the south edge of the core, at the west edge, in the middle and at the
 # east edge, with a small gap inside each stack for the router. Pins are on each SRAM's
 # west side: the west stack is mirrored so that they face east, into the strip between it
 # and the middle stack.
@@ -56,10 +60,16 @@ set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
 set middle_x [expr {round(($width - $sram_width) / 2.0 / $site_width) * $site_width}]
 set stacks [list [list 0.0 MY] [list $middle_x R0] [list [expr {$width - $sram_width}] R0]]
+
+# The stacks start on the first M4 track at or above the core's south edge, so that the
+# SRAMs' M4 pins stay on the router's tracks
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_step
+set m4_pitch [expr {$m4_step / double($dbu)}]
+set sram_base [expr {ceil($row_height / $m4_pitch - 1e-9) * $m4_pitch}]
 set ordered [lsort -dictionary [lmap inst $srams { $inst getName }]]
 foreach name $ordered index {0 1 2 3 4 5} {
     lassign [lindex $stacks [expr {$index / 2}]] x orientation
-    set y [expr {($index % 2) * ($sram_height + $sram_stack_gap)}]
+    set y [expr {$sram_base + ($index % 2) * ($sram_height + $sram_stack_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
 }
