@@ -10,7 +10,7 @@ TOP_NETLIST ?= $(BUILD)/larvikite_sre/6_final.v
 TOP_DB ?= $(BUILD)/larvikite_sre/6_final.odb
 TOP_SPEF ?= $(BUILD)/larvikite_sre/6_final.spef
 
-OWN_CHECKS := gating slvt figures sram-enable scan xcheck power ir flat-timing
+OWN_CHECKS := gating slvt figures sram-enable scan xcheck power ir flat-timing lane-outline
 OWN_CHECK_TARGETS := check-own check-own-fails $(foreach check,$(OWN_CHECKS),check-$(check) check-$(check)-fails)
 .PHONY: $(OWN_CHECK_TARGETS)
 
@@ -294,3 +294,17 @@ check-flat-timing-fails:
 	@$(call expect_failure,flat_timing,python3 scripts/flat_timing_table.py $(TIMING)/fault,$(TIMING)/fault/table.log)
 
 .PRECIOUS: $(CHECKS)/sram_enable/%.log $(CHECKS)/sram_enable_full/%.log $(POWER)/activity/%.saif $(POWER)/top_activity/%.saif
+
+# No shape of the lane's GDS past its outline, on any layer
+LANE_GDS ?= $(BUILD)/sre_lane/6_final.gds
+lane_outline_run = $(PYTHON_EXE) flow/larvikite_sre/lane_spill.py --gds $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(2) \
+	&& awk '!/^\#/ && NF { count++ } END { print "lane_outline: " count + 0 " shapes past the outline"; exit count > 0 }' $(2)
+
+check-lane-outline:
+	@mkdir -p $(CHECKS)/outline
+	$(call lane_outline_run,$(LANE_GDS),$(CHECKS)/outline/sre_lane.spill)
+
+check-lane-outline-fails:
+	@mkdir -p $(CHECKS)/outline
+	$(PYTHON_EXE) tests/cases/lane_outline_faults.py $(LANE_GDS) $(CHECKS)/outline/faulty.gds
+	@$(call expect_failure,lane_outline,$(call lane_outline_run,$(CHECKS)/outline/faulty.gds,$(CHECKS)/outline/faulty.spill),$(CHECKS)/outline/fault.log)

@@ -15,6 +15,42 @@ set_top_layers
 improve_placement
 check_placement
 
+# Cells at the gcells that the last congestion report lists get two free sites on each
+# side and are legalized again within their regions. Registers of a stage strip pile up at
+# the strip's face toward their drivers, and their pins alone can fill a gcell's tracks.
+proc spread_congested_cells {report pad} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round(1.0 * $dbu)}]
+    set boxes {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap v [list $x1 $y1 $x2 $y2] { expr {round($v * $dbu)} }]
+        }
+    }
+    close $file
+    set spread {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [string match TAPCELL* [$master getName]]} continue
+        set box [$inst getBBox]
+        foreach hot $boxes {
+            lassign $hot x1 y1 x2 y2
+            if {[$box xMax] > $x1 - $reach && [$box xMin] < $x2 + $reach && [$box yMax] > $y1 - $reach && [$box yMin] < $y2 + $reach} {
+                lappend spread [sta::find_instance [$inst getName]]
+                break
+            }
+        }
+    }
+    if {[llength $spread] > 0} {
+        set_placement_padding -instances $spread -left $pad -right $pad
+        detailed_placement
+    }
+    puts "spread: [llength $spread] cells at [llength $boxes] congested gcell edges"
+    return [llength $spread]
+}
+
 # Route
 # The router goes on past overflow, so the stage counts it (route_overflow, in the hooks)
 # and stops before saving; the report shows where. Nets are routed without regard to
@@ -22,8 +58,15 @@ check_placement
 # overflow after repair then grew from 8 to 90 tracks.
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
 set_global_routing_layer_adjustment M6 $route_adjustment_m6
-set overflow [route_overflow -critical_nets_percentage 0 -congestion_report_file $::env(RESULTS)/5_1_grt.congestion.rpt -verbose]
+set congestion $::env(RESULTS)/5_1_grt.congestion.rpt
+set overflow [route_overflow -critical_nets_percentage 0 -congestion_report_file $congestion -verbose]
 puts "global route: overflow $overflow tracks"
+if {$overflow} {
+    global_route -start_incremental
+    spread_congested_cells $congestion 2
+    set overflow [route_overflow -end_incremental -congestion_iterations 100]
+    puts "global route after spreading: overflow $overflow tracks"
+}
 estimate_parasitics -global_routing
 read_sdc_strict $::env(SDC_FUNC)
 report_corners 5_1_grt_routed
@@ -51,6 +94,7 @@ puts "global route after repair: overflow $overflow tracks"
 # Each incremental round without edits reroutes the nets around what still overflows
 for {set round 1} {$overflow && $round <= $route_rounds} {incr round} {
     global_route -start_incremental
+    if {$round == $route_rounds} { spread_congested_cells $congestion 2 }
     set overflow [route_overflow -end_incremental -congestion_iterations 100]
     puts "global route, round $round: overflow $overflow tracks"
 }
