@@ -73,7 +73,7 @@ $(TOP_DIR)/larvikite_sre_place.png: $(TOP_DIR)/3_place.def scripts/layout_image.
 .PHONY: image-larvikite_sre
 image-larvikite_sre: $(TOP_DIR)/larvikite_sre_place.png
 
-# Stages after placement: clock tree, global route, detailed route, the wiring ECO, fill
+# Stages after placement: clock tree, global route, detailed route, the ECO, fill
 # and the final database, each from the one before
 TOP_SDC := constraints/larvikite_sre.sdc
 TOP_STAGE_INPUTS := $(addprefix $(FLOW_DIR)/larvikite_sre/,setup.tcl settings.tcl) $(TOP_SDC) \
@@ -92,7 +92,7 @@ $(eval $(call top_stage,5_1_grt,route,5_2_route))
 $(eval $(call top_stage,5_2_route,eco,5_3_eco))
 $(eval $(call top_stage,5_3_eco,final,6_final))
 
-# The wiring ECO reads the lane's shapes that reach past its outline, from the lane's GDS
+# The ECO stops if any shape of the lane's GDS reaches past the lane's outline
 export LANE_SPILL := $(TOP_DIR)/lane/sre_lane.spill
 $(LANE_SPILL): $(BUILD)/sre_lane/6_final.gds $(FLOW_DIR)/larvikite_sre/lane_spill.py
 	@mkdir -p $(@D)
