@@ -195,12 +195,18 @@ handoff: gds-sre_lane views-sre_lane gds-larvikite_sre views-larvikite_sre
 	cd $(HANDOFF) && sha256sum */* > MANIFEST.sha256
 
 # Whole sign-off: every level from the committed files to GDS and views, the sign-off
-# command on each level one after the other, then the project's own checks. Every part
-# runs even when one before it fails; the target fails if any did.
-signoff: handoff
+# command on each level one after the other, then the project's own checks. The hand-off
+# set is built beside the lane's run, since the top's run needs the lane's to have passed.
+# Every part runs even when one before it fails; the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after a change that
+# moves them; --release applies the release bars.
+SIGNOFF_FLAGS ?=
+signoff: route-sre_lane gds-sre_lane views-sre_lane route-larvikite_sre gds-larvikite_sre
 	status=0; \
-	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane -j 8 || status=1; \
-	signoff run signoff/larvikite_sre.toml --out $(BUILD)/signoff/larvikite_sre -j 4 || status=1; \
+	$(MAKE) handoff > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
+	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	wait $$handoff || { tail -20 $(BUILD)/handoff.log; status=1; }; \
+	signoff run signoff/larvikite_sre.toml --out $(BUILD)/signoff/larvikite_sre -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own || status=1; \
 	exit $$status
 
