@@ -202,6 +202,353 @@ one whole flit, and ``ce_in`` is high only on a cycle with a read or a write. Th
 Liberty view is a single typical one, so it takes a 10% derate and every figure that
 rests on it is an estimate.
 
+Size
+====
+
+The first estimate was 24,000 cells a lane and 20,000 for the top, about 212,000 for the
+engine, and it was read as a count of placed cells. The engine as built holds about
+420,000 placed cells, twice that. The figures come from the build of layouts L13 and R5
+(commit 9b8afe2). ``scripts/size_census.py`` generated the tables from the build files
+named in them, and the routed counts come from the stage figures (``6_final.figures``).
+Placed counts leave out taps, end caps and fill, as the stage figures do.
+
+Top registers
+-------------
+
+The top is a pipeline of 281-bit flit registers (256 data bits and 25 of sideband), so
+its size follows from how many flits it holds. The widths and depths are those of
+``sre_pkg`` and ``sre_egress``. A far lane's egress FIFO has five entries and a near
+lane's four, which is ``MERGE_WIDTH`` times the credit loop (9 and 7 cycles) over four
+pairs a flit, rounded up. Each port keeps eight copies of its pick registers, one for
+each slice (36 bits) of its flit mux. The count from the RTL matches the synthesized netlist
+(``build/larvikite_sre/synth/larvikite_sre.v``, flops counted by their hierarchical names)
+in every group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops per copy
+     - copies
+     - RTL
+     - netlist
+   * - neighbor ingress, west edge (flit, credit message, control)
+     - 305
+     - 8
+     - 2,440
+     - 2,440
+   * - local ingress (flit, staging place count, control)
+     - 291
+     - 8
+     - 2,328
+     - 2,328
+   * - neighbor repeater (lanes 2, 3, 6, 7)
+     - 303
+     - 4
+     - 1,212
+     - 1,212
+   * - egress repeater (lanes 0, 1, 4, 5)
+     - 285
+     - 4
+     - 1,140
+     - 1,140
+   * - egress FIFO, far lanes (5 entries and control)
+     - 1,436
+     - 4
+     - 5,744
+     - 5,744
+   * - egress FIFO, near lanes (4 entries and control)
+     - 1,153
+     - 4
+     - 4,612
+     - 4,612
+   * - pick copies (8 slices)
+     - 136
+     - 8
+     - 1,088
+     - 1,088
+   * - port registers (valid, flit, lane)
+     - 285
+     - 8
+     - 2,280
+     - 2,280
+   * - port arbiter
+     - 29
+     - 8
+     - 232
+     - 232
+   * - register port (both clocks)
+     - 168
+     - 1
+     - 168
+     - 168
+   * - register block, top registers
+     - 103
+     - 1
+     - 103
+     - 103
+   * - register block, per lane (write register, CONFIG copy, status mirror)
+     - 184
+     - 8
+     - 1,472
+     - 1,472
+   * - power controller
+     - 17
+     - 8
+     - 136
+     - 136
+   * - reset synchronizers and reset copies
+     - 13
+     - 1
+     - 13
+     - 13
+   * - total
+     -
+     -
+     - 22,968
+     - 22,968
+
+The FIFO entries alone are 10,116 flops, half the first estimate for the whole top.
+
+Top logic
+---------
+
+The top's logic was counted from the same netlist by the registers that each cell feeds.
+Most of it sits in two places. The flit muxes of the egress (each lane's FIFO read mux and
+each port's lane mux, into the port registers) take 14,440 cells. The kit's flop has only an
+inverted output, so a flit that leaves a register for a lane pin, a top pin or the next
+stage usually passes an inverter, and 10,677 of the top's cells are inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of the top's synthesis
+     - count
+   * - flops
+     - 22,968
+   * - clock gates (3,623 inferred, 8 at the lane clock roots)
+     - 3,631
+   * - egress flit muxes into the port registers
+     - 14,440
+   * - logic between registers and pins or lane ports (mostly inverters)
+     - 7,187
+   * - logic into the other registers and clock gates
+     - 7,264
+   * - total (``synth/cells.rpt`` gives 55,498 with the eight lane cells)
+     - 55,490
+
+Repeaters
+---------
+
+Timing-driven global placement at SS buffers the long wires of the band. On the top's
+placed database (``build/larvikite_sre/3_place.def``) the buffers that stand one after
+another on a wire are a median of 82.5 um apart, with quartiles of 70.7 and 94.0 um, over
+14,329 such steps. That is the repeater step that we use below.
+
+The band's buses are about 11,500 wires (a wire here is a driver's net together with the
+buffers behind it) with a mean span of 200 um from the driver to its farthest end, 2.33 m
+in all. At one repeater every 82.5 um that gives 22,300 repeaters, and placement put 25,400
+on them. The rest come from
+wires that fan out to several FIFO entries or lanes, which need a buffer at the branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus in the band
+     - wires
+     - mean span (um)
+     - derived
+     - placed
+   * - neighbor flits, west-edge registers to lanes and repeaters
+     - 2,602
+     - 259
+     - 6,860
+     - 7,983
+   * - neighbor flits, repeaters to lanes
+     - 3,298
+     - 127
+     - 3,423
+     - 4,706
+   * - lane results to the east FIFOs and far repeaters
+     - 1,725
+     - 319
+     - 5,802
+     - 5,353
+   * - lane results, far repeaters to the east FIFOs
+     - 1,132
+     - 236
+     - 2,595
+     - 3,129
+   * - local flits, band registers to lanes
+     - 2,325
+     - 125
+     - 2,319
+     - 2,910
+   * - lane status and other lane outputs
+     - 324
+     - 274
+     - 951
+     - 924
+   * - credit messages, lanes to the west edge
+     - 142
+     - 248
+     - 370
+     - 353
+   * - total
+     - 11,548
+     - 201
+     - 22,320
+     - 25,358
+
+Placement adds 49,679 buffers in all. Besides the band's repeaters these are the buffers on
+the wires to and from the top's pins (7,326, of which 5,738 stand at the pins themselves),
+the scan enable's tree to 22,963 scan flops and 3,631 clock gates (7,149 buffers), the
+fan-out of each FIFO's head into the eight port muxes at the east edge (6,158), and 3,688
+on shorter wires of the control logic. The clock-tree stage then removes 9,575 buffers and
+adds 625 clock buffers and 7,580 hold cells. The inputs' minimum delay is 0, so the input
+registers need delay for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top cells by class
+     - 3_place
+     - 4_cts
+   * - cells of synthesis (kept, sized or restructured)
+     - 55,486
+     - 55,497
+   * - repeaters and repair buffers
+     - 43,941
+     - 35,217
+   * - pin buffers
+     - 5,738
+     - 5,580
+   * - hold cells
+     - 0
+     - 7,580
+   * - clock tree buffers
+     - 0
+     - 625
+   * - tie cells
+     - 24
+     - 31
+   * - placed cells
+     - 105,189
+     - 104,530
+
+The stage figures of the same build give 109,448 after global route
+(``5_1_grt.figures``) and 115,782 when routed (``6_final.figures``). The top thus places
+about 60,000 cells beyond its synthesis.
+
+Lane
+----
+
+The lane is 29,186 standard cells from synthesis (``build/sre_lane/synth/cells.rpt``, 7,492
+flops and 1,247 clock gates, with six SRAMs beside them) and 38,059 when finished
+(``build/sre_lane/6_final.v``). The 8,873 cells added are mostly hold cells and buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane cells by class
+     - 3_place
+     - 6_final
+   * - cells of synthesis (kept, sized or restructured)
+     - 29,060
+     - 29,310
+   * - repair buffers
+     - 2,718
+     - 3,020
+   * - pin buffers
+     - 924
+     - 924
+   * - hold cells
+     - 0
+     - 3,710
+   * - clock tree buffers (1,089 on the tree, 6 at the SRAM clocks)
+     - 0
+     - 1,095
+   * - placed cells
+     - 32,702
+     - 38,059
+   * - taps and end caps (not counted above)
+     - 2,655
+     - 2,655
+
+Engine
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesis
+     - placed
+   * - top
+     - 20,000
+     - 55,490
+     - 104,530 (4_cts), 109,448 (global route), 115,782 (routed)
+   * - lane
+     - 24,000
+     - 29,186
+     - 38,059 (6_final)
+   * - engine, top and eight lanes
+     - 212,000
+     - 288,978
+     - 420,254 (routed)
+
+With the top after its clock tree and the lanes finished, the engine's 409,002 placed
+cells divide as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - top
+     - eight lanes
+     - engine
+     - share
+   * - cells of synthesis
+     - 55,497
+     - 234,480
+     - 289,977
+     - 70.9%
+   * - repeaters and repair buffers
+     - 35,217
+     - 24,160
+     - 59,377
+     - 14.5%
+   * - hold cells
+     - 7,580
+     - 29,680
+     - 37,260
+     - 9.1%
+   * - pin buffers
+     - 5,580
+     - 7,392
+     - 12,972
+     - 3.2%
+   * - clock tree buffers
+     - 625
+     - 8,760
+     - 9,385
+     - 2.3%
+   * - tie cells
+     - 31
+     - 0
+     - 31
+     - 0.0%
+
+The engine is about twice the first estimate, and the estimate fell short in three places.
+The top's 20,000 cells are fewer than its flit registers alone, 22,968 flops, and the logic
+that goes with them (the egress muxes, an inverter on most flit bits, 3,631 clock gates)
+brings the top to 55,490 cells in synthesis. The lane
+came out at 29,186 cells at ``MERGE_WIDTH`` = 2, against 24,000 planned at width 4. Most
+of all, the estimate counted synthesis cells as placed cells. Placement and repair add
+120,000 to 130,000 cells to the engine: repeaters on 2.3 m of band buses, pin buffers, the
+scan enable's tree, hold cells at both levels and the clock trees.
+
 Floorplan
 =========
 
