@@ -393,6 +393,45 @@ neighbor and local chunks are dropped and counted, and ``STATUS.bist_busy`` is 1
 end ``STATUS.bist_done`` is set, with ``STATUS.bist_fail`` and ``BIST_FAIL`` giving the
 failing banks. The SRAM contents are lost.
 
+The march walks the 64 words of each SRAM in six elements, with words of all zeros (0) and
+all ones (1):
+
+.. list-table:: March C- elements
+   :header-rows: 1
+
+   * - element
+     - address order
+     - accesses to each word
+   * - 1
+     - rising
+     - write 0
+   * - 2
+     - rising
+     - read 0, write 1
+   * - 3
+     - rising
+     - read 1, write 0
+   * - 4
+     - falling
+     - read 0, write 1
+   * - 5
+     - falling
+     - read 1, write 0
+   * - 6
+     - rising
+     - read 0
+
+That is 10 accesses a word and 640 in all, one per cycle, with the same access in every SRAM
+at once. Counted from the edge at which the lane takes the write (``csr_wr_valid`` high at
+its ports), ``STATUS.bist_busy`` is set two cycles later, and exactly 646 cycles later it is
+cleared and ``bist_done`` is set: 640 cycles of accesses follow the start, and four more let
+the last compare come back. At the top's pins the lane takes the write between the rise of
+``reg_req`` and the rise of ``reg_ack``, and the mirror follows within the 16 cycles that a
+push may take (Registers). For example, a read of ``STATUS`` that starts at least 18 cycles
+after the write's ``reg_ack`` rose, and is acknowledged less than 646 cycles after the
+write's ``reg_req`` rose, shows ``bist_busy``. A read whose ``reg_req`` rises at least 662
+cycles after the write's ``reg_ack`` rose shows ``bist_done``.
+
 Registers
 =========
 
@@ -401,7 +440,9 @@ The register port uses a four-phase handshake on ``reg_clk``. The host raises
 sees ``reg_ack`` high. The engine raises ``reg_ack`` once the access is done, with read
 data on ``reg_rdata``. The host then drops ``reg_req``, and the engine drops ``reg_ack``. A
 new request may start once ``reg_ack`` is low. Accesses take effect in the order they are
-acknowledged. An address that names no register reads 0, and a write to it is
+acknowledged. A read returns the value that the top holds for the register (for a lane
+register, the mirror's) at an edge of ``clk`` between the rise of ``reg_req`` and the rise of
+``reg_ack``. An address that names no register reads 0, and a write to it is
 acknowledged and ignored.
 
 Reads of lane registers are served from the top: ``CONFIG`` from a copy kept at each
@@ -595,4 +636,13 @@ The top treats a lane as quiet when ``pwr_busy`` is low, every egress credit of 
 is home, every top stage toward and from the lane is empty and no register write to it
 is in flight. Only then may it stop the lane's clock. A flit or credit for the lane, a
 register write, BIST and reset wake it, and the top sends into a lane only while its
-running bit is set.
+running bit is set. That bit is ``POWER_STATUS`` bit ``l``: in function (``scan_en`` low)
+and with ``rst_n`` high, lane ``l``'s clock has a rising edge at exactly those edges of
+``clk`` that end a cycle in which the bit is 1.
+
+The lane marks a read-only register (``STATUS`` to ``BIST_FAIL``) whenever its value
+changes, and the four counters also at ``clear_counters``. It pushes one marked word per
+cycle on ``csr_st_*``, in round-robin order of index starting from the word after the one
+last pushed, and never pushes a word that is not marked. The acknowledge of a write (index
+0xF) waits until the words marked while the write takes effect have been pushed, and goes
+ahead of words marked later.

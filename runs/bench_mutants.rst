@@ -295,3 +295,214 @@ so each stays a weakness of the bench:
   enable check (``make check-sram-enable``) watches those pins, but not on mutants.
 - Top 106 and 110 (``slot_pend``). A chunk's first read comes at least three cycles after
   its last write, and the reorder buffer stores a flit within two.
+
+Fifth pass: BIST length, status pushes and the lane clock
+---------------------------------------------------------
+
+This pass took three survivors whose behaviour the interface specification could state:
+lane 100 (the BIST's last element gains writes), lane 28 (bit 0 of the push arbiter's
+wrap-around pick) and top 19 (the test pin of lane 3's clock gate inverted). The RTL and the
+draw are unchanged. The figures come from reading the RTL and from a scratch build of the
+unmutated design (RTL of a100f46, which 3e59704 leaves as it is).
+
+The specification gained these statements:
+
+* Lane operation, BIST. The March C- elements in order (rising w0; rising r0,w1; rising
+  r1,w0; falling r0,w1; falling r1,w0; rising r0), 10 accesses a word and 640 in all, one per
+  cycle. ``STATUS.bist_busy`` is set two cycles after the edge at which the lane takes the
+  write and cleared, with ``bist_done`` set, exactly 646 cycles after it. The section also
+  gives the bounds that follow at the top's pins.
+* Registers. A read returns the register's value at an edge of ``clk`` between the rise of
+  ``reg_req`` and the rise of ``reg_ack``. The bounds above rest on this.
+* Lane ports. ``POWER_STATUS`` bit ``l`` is the running bit, and in function lane ``l``'s
+  clock has an edge at exactly the edges where that bit is 1. Status words are pushed on
+  ``csr_st_*`` one a cycle, in round-robin order of index from the word after the last one
+  pushed, never unmarked, and a write's acknowledge goes ahead of words marked after it.
+
+In a probe build (scratch only, with hierarchical prints), lane 0 took the write at
+18006.251 ns, showed ``bist_busy`` from the edge at 18008.029 ns and ``bist_done`` from
+18580.545 ns, which is 646.0 periods of 0.889 ns after the write. The write's ``reg_req``
+rose 18.6 cycles before the lane took it, and its ``reg_ack`` about 17 cycles after.
+
+What the bench gained
+~~~~~~~~~~~~~~~~~~~~~
+
+``regport_bist`` now ends with a timed BIST on every lane, in two runs. The first reads each
+lane's ``STATUS`` 662 cycles (646 plus the 16 of a push) after its write's ``reg_ack`` and
+wants ``bist_done`` alone. The second reads it 40 ns before 646 cycles after the write's
+``reg_req`` and wants ``bist_busy`` alone. A read that is not acknowledged before that bound is
+a failure too, so the lower bound can never pass unchecked. The register port records the
+times of each access's request and acknowledge for this. The twelve runs pass in Verilator.
+``regport_bist`` now ends at 23 us of its 40 us watchdog, against 21 us before, and took
+0.76 s of wall time against 0.54 s.
+
+Each mutant was applied by hand to a scratch copy of the RTL under
+/var/cache/larvikite/scratch/bench and built with the bench as the sign-off builds it
+(Verilator ``--binary --timing``). A hand-made mutant changes the module in every lane, where
+the lane's sign-off mutates only the bench's instance of the lane, ``u_lane0``. The short
+BIST is not a drawn mutant but a bad case for the lower bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - change
+     - run
+     - result
+   * - unmutated
+     - none
+     - all twelve, Verilator
+     - all BENCH PASS
+   * - unmutated
+     - none
+     - ``regport_bist``, four-state simulator
+     - BENCH PASS
+   * - lane 100
+     - sre_bist.sv:40, ``element_single`` without the last element
+     - ``regport_bist``, both simulators
+     - BENCH FAIL on every lane, lane 0 first
+   * - BIST 64 cycles short
+     - sre_bist.sv:77, the march ends after element 5 of 6
+     - ``regport_bist``, Verilator
+     - BENCH FAIL on every lane (lower bound)
+   * - lane 28
+     - sre_lane_csr.sv:163, the wrap-around pick of word 4 gives 5
+     - all twelve, Verilator, with a push probe
+     - all BENCH PASS, 24 pushes out of order
+   * - top 19
+     - sre_power_ctrl.sv:148, ``test_en`` of lane 3 inverted
+     - all twelve, Verilator
+     - all BENCH PASS, logs identical to the unmutated ones
+
+The failing lines::
+
+  BENCH FAIL 21377414 cycle 24047: lane 0: STATUS reads 00000002 662 cycles after the BIST write was acknowledged, expected 00000004
+  BENCH FAIL 22485414 cycle 25293: lane 0: STATUS reads 00000004 14.6 ns before BIST can end, expected 00000002
+
+With lane 100 the BIST takes 704 accesses, so ``bist_done`` comes 64 cycles later, and the
+read at 662 cycles after the acknowledge still sees ``bist_busy``. From the probe's times
+the margin is about 30 cycles on either side: the unmutated lane's ``bist_done`` reaches the
+mirror about 30 cycles before that read, and the mutant's would reach it about 30 after.
+
+The lane's mutant check, run alone on the working tree of 3e59704 with this pass's bench::
+
+  signoff run signoff/sre_lane.toml --only mutants -j 4 --out /var/cache/larvikite/scratch/bench/mut_lane
+
+took 430 s and passed both items::
+
+  PASS  mutants      2 of 2 items passed, 430 s
+  100,control,caught,"test=regport_bist,seed=2","rtl/sre_bist.sv:40: 'element == LAST_ELEMENT' stuck at 0 ..."
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - before (ed417ef)
+     - after
+   * - sre_lane
+     - mutants, all
+     - 26 of 30
+     - 26 of 30 (86.7%)
+   * - sre_lane
+     - mutants, control
+     - 17 of 20
+     - 18 of 20 (90%), 100 caught
+
+The lane's survivors are now 5, 18, 24 and 28 of the whole draw and 94 and 107 of the
+control draw, with the reasons that the fourth pass gives.
+
+The top's mutant check, run the same way (``signoff run signoff/larvikite_sre.toml --only
+mutants -j 4 --out /var/cache/larvikite/scratch/bench/mut_top``), took 1582 s and passed
+with 29 of 30 (96.7%) and 15 of 20 (75%), as in the fourth pass. Its survivors are 19 of the
+whole draw and 100, 101, 104, 106 and 110 of the control draw, so the new check caught none
+of the top's. Top 104 (the enable of a reorder bank held on for the whole BIST) does not
+change the BIST's length.
+
+Survivors that stay
+~~~~~~~~~~~~~~~~~~~
+
+- Lane 28. The sign-off lists it as bit 0 of the value after ``pick = 3'(w);`` stuck at 1
+  (sre_lane_csr.sv:163). The mutated pick sends ``BIST_FAIL``, unmarked and unchanged, when
+  ``SEG_DONE`` is the only marked word and the turn is at 5, and ``SEG_DONE`` follows a cycle
+  later. This breaks the push order now given under Lane ports. A scratch probe bound into
+  sre_lane_csr checked every push of every lane against that order over the twelve runs. It
+  found no push out of order on the unmutated RTL, and 24 with the mutant applied as above
+  (in both ``crossbar`` runs and in ``streams``), while every run still passed. But
+  ``csr_st_*`` lies inside the top, and the bench does not reach inside the design (a rule of
+  the sign-off's bench). At the top's pins the only change is that one mirror word is
+  written a cycle later, behind the asynchronous register port and inside the 16-cycle push
+  bound, so no read can tell the two apart. A bench of the lane alone could check the order.
+- Top 19. In function lane 3's clock keeps running while ``POWER_STATUS`` bit 3 reads 0. A
+  stopped lane is quiet, with no open segment, empty pipelines, no push or acknowledge owed
+  and nothing sent into it, so as we read the RTL its registers hold their values with or
+  without clock edges. This was not proved. With the mutant, all twelve runs gave logs identical to the unmutated ones, and a pin
+  trace (``+trace``) of ``power``, which stops and wakes lane 3 several times, was identical
+  too. The gated clock is seen at no pin, and an assertion on it would have to reach inside
+  the design, which the sign-off's bench rules forbid. With ``scan_en`` high the mutated
+  gate follows its enable, but the lanes' scan outputs are 0 in the RTL, so that shows in
+  the netlists alone, which the mutant check does not simulate. Only power shows this
+  mutant.
+
+Note that the specification gives ``test_mode`` as the input that makes every clock gate
+transparent, while the lane clock gates of the RTL take ``scan_en`` on their test pin. In
+scan capture (``test_mode`` high, ``scan_en`` low), a stopped lane therefore stays stopped.
+This pass left both as they are.
+
+Control seeds 1 to 30 on 3e59704
+--------------------------------
+
+Commit 84fb873 changed ``chk_granted`` in sre_window.sv so that an errored segment keeps
+every sequence below its limit granted. We ran ``+test=control`` seeds 1 to 30 again on the
+present RTL, which is the same at a100f46 and 3e59704, on 2026-12-24, once with the bench of
+a100f46 and once with this pass's bench. Both were built with Verilator as the sign-off
+builds the bench (``--binary --timing``, warnings not fatal), and run two or three at a
+time::
+
+  verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module larvikite_sre_tb -Mdir obj tb/models/fakeram7_64x256.sv \
+    tb/models/ICGx1_ASAP7_75t_R.sv tb/models/DFFASRHQNx1_ASAP7_75t_R.sv \
+    <the files and then the bench files of designs/larvikite_sre.json>
+  obj/Vlarvikite_sre_tb +test=control +seed=N +period_ns=0.889
+
+Every seed passes, so seeds 3, 7, 12, 19 and 21 no longer fail, and ``test_late_chunk``,
+the last step of ``control``, passes in each. Each run ends at 20 or 21 us.
+
+====  ======  =============
+seed  result  failing check
+====  ======  =============
+1     pass    none
+2     pass    none
+3     pass    none
+4     pass    none
+5     pass    none
+6     pass    none
+7     pass    none
+8     pass    none
+9     pass    none
+10    pass    none
+11    pass    none
+12    pass    none
+13    pass    none
+14    pass    none
+15    pass    none
+16    pass    none
+17    pass    none
+18    pass    none
+19    pass    none
+20    pass    none
+21    pass    none
+22    pass    none
+23    pass    none
+24    pass    none
+25    pass    none
+26    pass    none
+27    pass    none
+28    pass    none
+29    pass    none
+30    pass    none
+====  ======  =============
+
+No seed fails, so nothing goes to a pending list. The bench keeps none of its own
+(``tb/pending``), and ``control`` seed 1 is the only control seed that the sign-off runs. The
+four-state simulator was not run on these seeds.

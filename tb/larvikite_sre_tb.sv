@@ -13,6 +13,8 @@ module larvikite_sre_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 4;
   localparam int MERGE_WIDTH = LANE_MERGE_WIDTH;
+  localparam int BIST_CYCLES = 646;
+  localparam int PUSH_CYCLES = 16;
 
   // Ports
   logic clk;
@@ -96,6 +98,8 @@ module larvikite_sre_tb;
   bit [LANES-1:0] ready_seen_loc;
   bit ready_window_checked;
   bit reg_busy;
+  real request_ns;
+  real acknowledge_ns;
   int fault_inject;
   bit trace;
   int offered_at_reset;
@@ -265,6 +269,7 @@ module larvikite_sre_tb;
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
+    request_ns = $realtime;
     waited = 0;
     forever begin
       @(posedge reg_clk);
@@ -272,6 +277,7 @@ module larvikite_sre_tb;
         break;
       if (reg_ack === 1'b1) begin
         read_data = reg_rdata;
+        acknowledge_ns = $realtime;
         done = 1'b1;
         break;
       end
@@ -1215,6 +1221,55 @@ module larvikite_sre_tb;
     drain(20000, "segment after a refused BIST");
     for (int l = 0; l < LANES; l++)
       check_counters(l, 0, 0, 0, 0);
+
+    step("BIST on every lane, timed");
+    bist_timed();
+  endtask
+
+  task automatic wait_until(real time_ns);
+    if ($realtime < time_ns)
+      #(time_ns - $realtime);
+  endtask
+
+  // BIST on every lane, timed at the register port. A lane takes its write between the rise of
+  // reg_req and the acknowledge, so only bounds can be checked here. Their reads would collide,
+  // so each bound gets a BIST run of its own.
+  task automatic bist_timed();
+    real earliest[LANES];
+    real latest[LANES];
+    logic [31:0] value;
+
+    // done by the latest end
+    for (int l = 0; l < LANES; l++) begin
+      reg_write(lane_reg(l, LREG_COMMAND), 32'h2);
+      latest[l] = acknowledge_ns + (BIST_CYCLES + PUSH_CYCLES) * period_ns;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      wait_until(latest[l]);
+      reg_read(lane_reg(l, LREG_STATUS), value);
+      if (value !== 32'h4)
+        env.fail($sformatf("lane %0d: STATUS reads %08h %0d cycles after the BIST write was acknowledged, expected 00000004",
+                           l, value, BIST_CYCLES + PUSH_CYCLES));
+    end
+    for (int l = 0; l < LANES; l++)
+      expect_reg(lane_reg(l, LREG_BIST_FAIL), 32'h0, $sformatf("lane %0d BIST_FAIL", l));
+
+    // still busy just before the earliest end
+    for (int l = 0; l < LANES; l++) begin
+      reg_write(lane_reg(l, LREG_COMMAND), 32'h2);
+      earliest[l] = request_ns + BIST_CYCLES * period_ns;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      wait_until(earliest[l] - 40.0);
+      reg_read(lane_reg(l, LREG_STATUS), value);
+      if (acknowledge_ns >= earliest[l])
+        env.fail($sformatf("lane %0d: STATUS read before the earliest BIST end came too late", l));
+      else if (value !== 32'h2)
+        env.fail($sformatf("lane %0d: STATUS reads %08h %0.1f ns before BIST can end, expected 00000002", l,
+                           value, earliest[l] - acknowledge_ns));
+    end
+    for (int l = 0; l < LANES; l++)
+      poll_reg(lane_reg(l, LREG_STATUS), '1, 32'h4, 20, $sformatf("lane %0d STATUS.bist_done, second run", l));
   endtask
 
   // Several lanes on one port, random grants, tight next hop
