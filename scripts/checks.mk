@@ -180,7 +180,8 @@ POWER := $(CHECKS)/power
 window_ns = $$(awk '/^FIGURE window_$(2)_ns/ {print $$3}' $(1))
 window_ps = $$(awk '/^FIGURE window_$(2)_ns/ {printf "%d", $$3 * 1000}' $(1))
 
-# activity_run FILE_LIST RUN_LOG OUT: the run again up to the window's end, writing the activity from its start
+# activity_run FILE_LIST RUN_LOG OUT: the run again up to the window's end, writing the activity from its start,
+# and beside it the commit, the count of changed files and the simulator that made it
 define activity_run
 @mkdir -p $(@D)
 printf '%s\n' $$(cat $(1)) $(abspath scripts/power_window.sv) > $(basename $(3)).f
@@ -189,6 +190,10 @@ $(call sim_run,$(basename $(3)).f,larvikite_sre_tb,$(basename $(3)).log,+test=$*
 	+window_end_ns=$(call window_ns,$(2),end) \
 	$(call sim_activity,$(3),larvikite_sre_tb.dut,$(call window_ps,$(2),start)))
 @grep -q '^power_window: run ended' $(basename $(3)).log
+@{ echo "commit: $$(git rev-parse --short HEAD)"; \
+	echo "changed_files: $$(git status --porcelain --untracked-files=no | wc -l)"; \
+	echo "simulator: $$($(firstword $(call sim_run)) --version 2>&1 | head -1)"; \
+	echo "date: $$(date -u '+%Y-%m-%d %H:%M UTC')"; } > $(basename $(3)).run
 endef
 
 $(POWER)/activity/%.saif: $(CHECKS)/sram_enable/%.log scripts/power_window.sv
@@ -256,6 +261,50 @@ check-ir-fails: $(POWER)/sre_lane/power.json
 	@mkdir -p $(IR)/fault
 	@$(call expect_failure,ir_map,$(call ir_run,sre_lane,$(LANE_DB),$(IR)/fault,tests/cases/ir_faults.tcl),$(IR)/fault.out)
 	@grep '^ir_map:' $(IR)/fault/ir_map.log
+
+# Reports for the hand-off, each from the files of the checks above: the power table, the
+# IR pictures and worst points, and the clock figures at each corner, written into doc/
+.PHONY: power-report ir-report ir-report-fails clock-figures clock-report
+power-report: $(POWER)/sre_lane/power.json $(POWER)/larvikite_sre/power.json
+	python3 scripts/power_table.py --lane $(POWER)/sre_lane/power.json --top $(POWER)/larvikite_sre/power.json \
+		--out doc/power_figures.rst
+
+ir-report: $(IR)/sre_lane/ir_map.json $(IR)/larvikite_sre/ir_map.json
+	$(PYTHON_EXE) scripts/ir_picture.py --lane $(IR)/sre_lane --top $(IR)/larvikite_sre --images doc/images \
+		--table doc/ir_figures.rst
+
+# The case takes the lane's map at ten times its load under the top's map
+ir-report-fails: $(IR)/larvikite_sre/ir_map.json
+	@test -s $(IR)/fault/ir_map.json || $(MAKE) check-ir-fails
+	@mkdir -p $(IR)/fault/images
+	@$(call expect_failure,ir_picture,$(PYTHON_EXE) scripts/ir_picture.py --lane $(IR)/fault --top $(IR)/larvikite_sre \
+		--images $(IR)/fault/images --table $(IR)/fault/ir_figures.rst,$(IR)/fault/picture.log)
+
+# Clock arrival at every register, each corner in a session of its own; the top's lanes
+# take the lane's figures of the same corner
+CLOCK := $(CHECKS)/clock
+CLOCK_CORNERS := slow typical fast
+clock_run = env FIGURES_LEVEL=$(1) FIGURES_DB=$(2) FIGURES_SPEF=$(3) FIGURES_CORNER=$(4) \
+	FIGURES_OUT=$(CLOCK)/$(1).$(4).json LANE_CLOCK=$(5) SDC_FUNC=constraints/$(1).sdc \
+	$(call pnr_try,scripts/clock_figures.tcl,$(CLOCK)/$(1).$(4).log)
+
+$(CLOCK)/sre_lane.%.json: scripts/clock_figures.tcl FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call clock_run,sre_lane,$(LANE_DB),$(LANE_SPEF),$*,) || { tail -5 $(CLOCK)/sre_lane.$*.log; exit 1; }
+	@grep '^clock_figures:.* registers' $(CLOCK)/sre_lane.$*.log
+
+$(CLOCK)/larvikite_sre.%.json: $(CLOCK)/sre_lane.%.json scripts/clock_figures.tcl FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call clock_run,larvikite_sre,$(TOP_DB),$(TOP_SPEF),$*,$<) || { tail -5 $(CLOCK)/larvikite_sre.$*.log; exit 1; }
+	@grep '^clock_figures:.* registers' $(CLOCK)/larvikite_sre.$*.log
+
+clock-figures: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK)/sre_lane.$(corner).json $(CLOCK)/larvikite_sre.$(corner).json)
+
+clock-report: clock-figures
+	python3 scripts/clock_table.py $(foreach corner,$(CLOCK_CORNERS),$(CLOCK)/sre_lane.$(corner).json \
+		$(CLOCK)/larvikite_sre.$(corner).json) --out doc/clock_figures.rst
 
 # Flat timing: the top with every lane's netlist and parasitics, setup at the slow corner and
 # hold at the fast one, beside the lane alone and the top on the lane's views

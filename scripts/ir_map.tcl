@@ -176,12 +176,32 @@ if {$level eq "larvikite_sre"} {
     close $channel
 }
 
+# Outlines of the die and of every block, for the pictures
+set dbu [$block getDbUnitsPerMicron]
+proc microns {box} {
+    global dbu
+    format {[%.3f, %.3f, %.3f, %.3f]} {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+}
+set outlines {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend outlines [format {    {"name": "%s", "master": "%s", "orient": "%s", "box": %s}} \
+        [string map {\\ \\\\ \" \\\"} [$inst getName]] [[$inst getMaster] getName] [$inst getOrient] [microns [$inst getBBox]]]
+}
+set commit [exec git rev-parse --short HEAD]
+set changed [llength [split [string trim [exec git status --porcelain --untracked-files=no]] "\n"]]
+
 # Summary
 set channel [open $out/ir_map.json w]
 puts $channel "{"
 puts $channel "  \"generated_by\": \"scripts/ir_map.tcl\","
 puts $channel "  \"level\": \"$level\","
 puts $channel "  \"database\": \"$::env(IR_DB)\","
+puts $channel "  \"commit\": \"$commit\","
+puts $channel "  \"changed_files\": $changed,"
+puts $channel "  \"date\": \"[clock format [clock seconds] -format {%Y-%m-%d %H:%M UTC} -gmt 1]\","
+puts $channel "  \"die\": [microns [$block getDieArea]],"
+puts $channel "  \"blocks\": \[\n[join $outlines ",\n"]\n  \],"
 puts $channel "  \"estimate\": [expr {$estimate ? "true" : "false"}],"
 puts $channel "  \"activity\": [expr {$estimate ? $default_activity : "null"}],"
 puts $channel "  \"scale\": $scale,"
