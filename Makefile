@@ -180,23 +180,117 @@ $(TOP_VIEWS_DIR)/larvikite_sre.lef: $(TOP_VIEWS_DIR)/views.stamp
 .PHONY: views-larvikite_sre handoff signoff
 views-larvikite_sre: $(TOP_VIEWS_DIR)/larvikite_sre.lef
 
-# Hand-off set of each level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in
-# build/handoff, copied from the views and final databases
+# Hand-off set of each level in build/handoff: GDS, LEF abstract, Liberty at three corners,
+# the netlist, SPEF and plain SDC of each mode at the slow and fast corners, and a checksum
+# manifest. The timing sessions read the final DEF, since the timer can't read the router's
+# database, with one corner and mode a session; the first mode of a corner extracts.
 HANDOFF := $(BUILD)/handoff
-handoff: gds-sre_lane views-sre_lane gds-larvikite_sre views-larvikite_sre
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sre_lane $(HANDOFF)/larvikite_sre
-	cp $(LANE)/6_final.gds $(HANDOFF)/sre_lane/sre_lane.gds
-	cp $(addprefix $(LANE_VIEWS_DIR)/,sre_lane.lef sre_lane.v sre_lane.spef sre_lane.sdc) \
-		$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS_DIR)/sre_lane_$(corner).lib) $(HANDOFF)/sre_lane/
-	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/larvikite_sre/larvikite_sre.gds
-	cp $(addprefix $(TOP_VIEWS_DIR)/,larvikite_sre.lef larvikite_sre.v larvikite_sre.spef larvikite_sre.sdc) \
-		$(foreach corner,$(LANE_VIEW_CORNERS),$(TOP_VIEWS_DIR)/larvikite_sre_$(corner).lib) $(HANDOFF)/larvikite_sre/
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_THREADS ?= 2
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+mode_sdc = constraints/$(1)$(if $(filter shift,$(2)),_shift).sdc
+
+# Kit Liberty for the timer. As the kit's sequential libraries stand, a clock gate held
+# open by scan_en passes no rising edge in OpenSTA, so its registers go untimed in shift.
+# The copies drop the condition on the gate's falling arc, as sign-off's copies do.
+HANDOFF_LIBERTY := $(HANDOFF_WORK)/liberty
+ICG_CONDITION := when : "(ENA) + (!ENA \* SE)";
+handoff_kit_libs = $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib)))
+$(HANDOFF_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;s/^\( *\)$(ICG_CONDITION)/\1/}' $< > $@
+	@test $$(grep -c '$(ICG_CONDITION)' $@) -lt $$(grep -c '$(ICG_CONDITION)' $<) || { echo "$@: no clock gate arc changed"; exit 1; }
+
+# handoff_libs LEVEL CORNER LANE_LIB_DIR: the kit's cells, the SRAM's typical view and, at
+# the top, the lane's view of the corner
+handoff_libs = $(call handoff_kit_libs,$(call corner_tag,$(2))) $(MACRO_SLOW_LIBS) \
+	$(if $(filter larvikite_sre,$(1)),$(3)/sre_lane_$(2).lib)
+handoff_lefs = $(LEF_FILES) $(if $(filter larvikite_sre,$(1)),$(LANE_LEF))
+
+# handoff_sdc_run LEVEL MODE CORNER EXTRACT
+handoff_sdc_run = env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_EXTRACT=$(4) \
+	HANDOFF_SOURCE_SDC=$(call mode_sdc,$(1),$(2)) HANDOFF_DEF=$(BUILD)/$(1)/6_final.def \
+	HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3),$(LANE_VIEWS_DIR))" \
+	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+	openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	> $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
+
+HANDOFF_SEQ_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(filter $(HANDOFF_LIBERTY)/%,$(call handoff_kit_libs,$(call corner_tag,$(corner)))))
+
+# The lane's abstract is the top's copy, with its obstructions kept off its pins; the
+# top's gets its pins checked against the interface specification and its supply pins
+# cut to the bumps. Each must match the outline of its GDS.
+HANDOFF_LEF_sre_lane = cp $(LANE_LEF) $(HANDOFF)/sre_lane/sre_lane.lef
+HANDOFF_LEF_larvikite_sre = $(PYTHON_EXE) scripts/handoff_lef.py --lef $(TOP_VIEWS_DIR)/larvikite_sre.lef \
+	--tech-lef $(firstword $(LEF_FILES)) --settings $(FLOW_DIR)/larvikite_sre/settings.tcl \
+	--interface doc/interface.rst --out $(HANDOFF)/larvikite_sre/larvikite_sre.lef
+HANDOFF_GDS_sre_lane := --empty 'fakeram7_.*'
+HANDOFF_GDS_larvikite_sre := --empty 'fakeram7_.*' --block sre_lane=8
+
+define handoff_level
+.PHONY: handoff-$(1)
+handoff-$(1): gds-$(1) views-$(1) $(LANE_LEF) $(HANDOFF_SEQ_LIBS)
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/views/$(1).v $(foreach corner,$(LANE_VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	$$(HANDOFF_LEF_$(1))
+	$(PYTHON_EXE) scripts/handoff_gds.py --gds $(HANDOFF)/$(1)/$(1).gds --top $(1) --lef $(HANDOFF)/$(1)/$(1).lef \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $$(HANDOFF_GDS_$(1))
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
+	@echo "handoff: $(1) $(mode) $(corner)"; $(call handoff_sdc_run,$(1),$(mode),$(corner),$(if $(filter $(firstword $(HANDOFF_MODES)),$(mode)),1,0))))
+	@grep -h '^handoff_sdc:' $(HANDOFF_WORK)/$(1)/sdc_*.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff: handoff-sre_lane handoff-larvikite_sre
 	cd $(HANDOFF) && sha256sum */* > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF), listed in MANIFEST.sha256"
+
+# Each hand-off SDC read in a fresh timer session with the hand-off netlist, Liberty and
+# SPEF of its corner, against the sign-off's worst setup and hold slack of its mode and
+# corner, within 2 ps. HANDOFF_REPORT_<level> names another sign-off report.
+HANDOFF_CHECK_LEVELS ?= $(LEVELS)
+HANDOFF_REPORT_sre_lane ?= $(BUILD)/signoff/sre_lane/report.json
+HANDOFF_REPORT_larvikite_sre ?= $(BUILD)/signoff/larvikite_sre/report.json
+HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
+
+# check_handoff_run LEVEL MODE CORNER SDC LOG
+check_handoff_run = env CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) \
+	CHECK_LIBS="$(call handoff_libs,$(1),$(3),$(HANDOFF)/sre_lane)" CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef CHECK_LOG_DIR=$(HANDOFF_CHECKS) \
+	sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_sdc.tcl > $(5) 2>&1
+
+.PHONY: check-handoff check-handoff-fails
+check-handoff: $(HANDOFF_SEQ_LIBS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(call check_handoff_run,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc,$(HANDOFF_CHECKS)/$(level)_$(mode)_$(corner).log) \
+		|| { tail -3 $(HANDOFF_CHECKS)/$(level)_$(mode)_$(corner).log; status=1; }; ))) \
+	$(foreach level,$(HANDOFF_CHECK_LEVELS),python3 scripts/check_handoff.py --report $(HANDOFF_REPORT_$(level)) \
+		--level $(level) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+		--logs $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(level)_$(mode)_$(corner).log)) \
+		|| status=1; ) \
+	exit $$status
+
+# The lane's fast functional SDC with the neighbor inputs' hold bound 20 ps lower
+HANDOFF_FAULT := $(HANDOFF_CHECKS)/faults
+check-handoff-fails: $(HANDOFF_SEQ_LIBS)
+	@mkdir -p $(HANDOFF_FAULT)
+	awk -f tests/cases/handoff_port_delay.awk $(HANDOFF)/sre_lane/sre_lane_func_fast.sdc > $(HANDOFF_FAULT)/sre_lane_func_fast.sdc
+	@! cmp -s $(HANDOFF)/sre_lane/sre_lane_func_fast.sdc $(HANDOFF_FAULT)/sre_lane_func_fast.sdc || { echo "handoff_port_delay.awk changed nothing"; exit 1; }
+	-@$(call check_handoff_run,sre_lane,func,fast,$(HANDOFF_FAULT)/sre_lane_func_fast.sdc,$(HANDOFF_FAULT)/sre_lane_func_fast.log)
+	@$(call expect_failure,check_handoff,python3 scripts/check_handoff.py --report $(HANDOFF_REPORT_sre_lane) \
+		--level sre_lane --modes func --corners fast --logs $(HANDOFF_FAULT)/sre_lane_func_fast.log,$(HANDOFF_FAULT)/compare.log)
+	@grep -q 'hold.*differs' $(HANDOFF_FAULT)/compare.log || { echo "check_handoff failed for another cause"; exit 1; }
 
 # Whole sign-off: every level from the committed files to GDS and views, the sign-off
-# command on each level one after the other, then the project's own checks. The hand-off
-# set is built beside the lane's run, since the top's run needs the lane's to have passed.
+# command on each level one after the other, then the project's own checks and the
+# hand-off SDC against the sign-off's slack. The hand-off set is built beside the lane's
+# run, since the top's run needs the lane's to have passed.
 # Every part runs even when one before it fails; the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after a change that
 # moves them; --release applies the release bars.
@@ -208,6 +302,7 @@ signoff: route-sre_lane gds-sre_lane views-sre_lane route-larvikite_sre gds-larv
 	wait $$handoff || { tail -20 $(BUILD)/handoff.log; status=1; }; \
 	signoff run signoff/larvikite_sre.toml --out $(BUILD)/signoff/larvikite_sre -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own || status=1; \
+	$(MAKE) check-handoff || status=1; \
 	exit $$status
 
 synth: $(foreach level,$(LEVELS),synth-$(level))

@@ -11,7 +11,8 @@ Views
 =====
 
 ``make handoff`` builds, from a clean checkout, the views of both levels into
-``build/handoff/``:
+``build/handoff/``, one folder a level, with ``MANIFEST.sha256`` beside them holding the
+checksum of every file:
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ Views
      - ``larvikite_sre``
    * - layout
      - ``sre_lane.gds``
-     - ``larvikite_sre.gds`` (lanes included)
+     - ``larvikite_sre.gds`` (lanes merged in)
    * - abstract
      - ``sre_lane.lef``
      - ``larvikite_sre.lef``
@@ -35,8 +36,24 @@ Views
      - ``sre_lane_{slow,fast}.spef``
      - ``larvikite_sre_{slow,fast}.spef``
    * - constraints
-     - ``sre_lane.sdc``
-     - ``larvikite_sre.sdc`` and ``larvikite_sre_shift.sdc``
+     - ``sre_lane_{func,shift}_{slow,fast}.sdc``
+     - ``larvikite_sre_{func,shift}_{slow,fast}.sdc``
+
+The kit has no layout of the SRAM, so its cell (``fakeram7_64x256``) is empty in both GDS
+files and must be filled from the SRAM's own layout. The abstracts match the outlines of their GDS
+files. In ``larvikite_sre.lef`` every signal pin lies on its edge of the interface
+specification, on M4 or M6 at the west and east edges and on M7 at the north and south edges,
+the obstructions cover the outline on every layer except a notch around each pin, and the
+supply pins are the M9 straps under the bump pads.
+
+The constraints are plain SDC, one file for each mode and corner. Port budgets count from the
+mean clock arrival at the registers, and each file adds the arrival at its corner into its port
+delays, so a file is timed only with the Liberty and parasitics of its corner and with clocks
+propagated. ``make check-handoff`` times each file in a fresh session on the netlist, Liberty
+and parasitics above and compares its worst setup and hold slack with the sign-off run of that
+mode and corner, within 2 ps. In OpenSTA the kit's clock gate passes no rising edge while it is
+held open, which leaves the gated registers untimed in shift mode, so the check reads copies of
+the kit's sequential libraries without that arc's condition, as sign-off does.
 
 Clocks and port timing
 ======================
