@@ -5,6 +5,8 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF)
 
 # Supply straps and fillers hide the signal wiring
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} { set resolution $::env(IMAGE_RESOLUTION) }
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option [list {Instances/Physical/Fill cell} false] $::env(IMAGE)

@@ -116,7 +116,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(BUILD)/sre_lane/6_final.gds scr
 
 # Picture of the routed top
 $(TOP_DIR)/larvikite_sre.png: $(TOP_DIR)/6_final.def scripts/layout_image.tcl
-	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(LANE_LEF)" DEF=$< IMAGE=$@ \
+	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(LANE_LEF)" DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.4 \
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl > $(TOP_DIR)/image_final.log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/image_final.log; exit 1; }
 
