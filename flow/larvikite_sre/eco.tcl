@@ -34,36 +34,51 @@ foreach corner $corners {
 read_sdc_strict $::env(SDC_FUNC)
 
 # Threshold swaps on the slowest paths
+# Each data cell of a listed path takes its SLVT twin of the same footprint and pins. Clock
+# cells keep theirs, so the tree is unchanged.
+proc swap_path_cells {ends swaps} {
+    set block [ord::get_db_block]
+    foreach path_end $ends {
+        foreach point [get_property $path_end points] {
+            set name [get_full_name [get_property [get_property $point pin] instance]]
+            if {$name eq "" || [dict exists $swaps $name]} { continue }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { continue }
+            set master [$inst getMaster]
+            if {[string match ICG* [$master getName]] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} { continue }
+            set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} { continue }
+            dict set swaps $name [list [$master getName] [$twin getName]]
+        }
+    }
+    return $swaps
+}
+
 # Timing across the hierarchy reads port paths up to 7 ps worse than the top alone does,
 # since the lanes' registers move the mean clock arrival that the port budgets count from
-# (R4: -0.3 ps flat on egr_grant[1] where the top alone read +9.5). Every data cell of a
-# path with less than eco_setup_margin of setup slack at SS therefore takes its SLVT twin
-# of the same footprint and pins. Clock cells keep theirs, so the tree is unchanged.
+# (R4: -0.3 ps flat on egr_grant[1] where the top alone read +9.5). Paths with less than
+# eco_setup_margin of setup slack at SS are therefore listed.
 set eco_setup_margin 12
-set swaps [dict create]
 set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_setup_margin]
-foreach path_end $ends {
-    foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        set name [get_full_name [get_property $pin instance]]
-        if {$name eq "" || [dict exists $swaps $name]} { continue }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { continue }
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} { continue }
-        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-        if {$twin eq "NULL"} { continue }
-        if {[$twin getWidth] != [[$inst getMaster] getWidth] || [$twin getHeight] != [[$inst getMaster] getHeight]} { continue }
-        dict set swaps $name [list $master [$twin getName]]
-    }
-}
+set swaps [swap_path_cells $ends [dict create]]
+utl::report "eco: [dict size $swaps] cells on [llength $ends] paths under $eco_setup_margin ps of setup slack"
+
+# The test outputs' paths run from the lanes' last chain flops to the north edge, the
+# longest nets of the top. On R5 the sign-off's extraction read them up to 17 ps slower
+# than the flow's (scan_out[0] +15.6 ps here, -1.1 ps on the sign-off's parasitics), and
+# timing across the hierarchy missed on scan_out[6] by 1.3 ps, so every one is listed.
+set test_ends [find_timing_paths -path_delay max -to [get_ports scan_out*] -group_path_count 24 -endpoint_path_count 1]
+set before [dict size $swaps]
+set swaps [swap_path_cells $test_ends $swaps]
+utl::report "eco: [expr {[dict size $swaps] - $before}] more cells on [llength $test_ends] paths into the test outputs"
+
 dict for {name cells} $swaps {
     lassign $cells old new
     set inst [$block findInst $name]
     if {![$inst swapMaster [[ord::get_db] findMaster $new]]} { error "eco: $name could not take $new" }
     utl::report "eco: $name $old -> $new"
 }
-utl::report "eco: [dict size $swaps] cells to SLVT on [llength $ends] paths under $eco_setup_margin ps of setup slack"
+utl::report "eco: [dict size $swaps] cells to SLVT"
 
 # Timing again on the same wires
 extract_parasitics -ext_model_file $rules
