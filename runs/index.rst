@@ -146,6 +146,16 @@ sre_lane
      - 38,273 placed (29,186 synthesis); 234.576 x 117.72 um, 56.0%
      - whole sign-off on commit 40e5c70: every check passes but the open-list row and record of the lane before
        ("Lane runs: clock tree to sign-off")
+   * - L13
+     - core one row inside the die at north and south, SRAM stacks on the first M4 track above it (commit a04fc29)
+     - sign-off
+     - +30.7
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 38,059 placed (29,192 synthesis); 234.576 x 117.72 um, no shape past the outline
+     - whole sign-off on commit 761136e: SIGNOFF PASS ("Lane outline and the rebuild of both levels")
 
 larvikite_sre
 =============
@@ -366,3 +376,23 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 114,303; 55,491 synthesis
      - "Top ECO at the lanes' edges (R4)"
+   * - R5
+     - rebuilt on L13; global route spreads cells at overflowing gcells; ECO swaps by rule (commit 9b8afe2)
+     - final
+     - +12.3
+     - 0
+     - +31.0 / +12.0
+     - 0 (2 before spreading)
+     - 0
+     - 115,782; 55,498 synthesis
+     - whole sign-off on commit 761136e; flat timing on the sign-off's parasitics -1.3 ps at ``scan_out[6]`` ("Lane outline and the rebuild of both levels")
+   * - R6
+     - ECO on R5: the paths into the test outputs to SLVT, 137 cells in all (commit 49d515c)
+     - final
+     - +12.3
+     - 0
+     - +31.0 / +12.0
+     - 0
+     - 0
+     - 115,782; 55,498 synthesis
+     - flat timing on the sign-off's parasitics +2.6 ps setup, +11.3 ps hold; no whole sign-off yet ("Lane outline and the rebuild of both levels")
