@@ -37,15 +37,15 @@ sre_lane,bench_stop_after_reset_cycles,95
 sre_lane,bench_tail_gap_max_cycles,3
 sre_lane,bench_window_end_ns,12467.8
 sre_lane,bench_window_start_ns,1799.78
-sre_lane,cell_area_um2,6059.07
-sre_lane,core_area_um2,27614.3
+sre_lane,cell_area_um2,6021.19
+sre_lane,core_area_um2,27487.6
 sre_lane,die_area_um2,27614.3
 sre_lane,excepted_endpoints,0
 sre_lane,exceptions,4
-sre_lane,hold_slack_ns,0.011372
+sre_lane,hold_slack_ns,0.01155
 sre_lane,period_ns,0.889
-sre_lane,power_mw,44.5366
-sre_lane,setup_slack_ns,0.034455
+sre_lane,power_mw,43.9867
+sre_lane,setup_slack_ns,0.036911
 sre_lane,synth_cells,29186
 sre_lane,timed_endpoints,36316
-sre_lane,wire_length_um,406363
+sre_lane,wire_length_um,403453
