@@ -120,6 +120,18 @@ L13 and R5), from 01:48. The lane's run ended SIGNOFF PASS::
     PASS  mutants      2 of 2 items passed, 2659 s
     SIGNOFF PASS sre_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The top's run started at 02:38. By 06:04 it had passed every check that had ended, 20 in
+all, among them::
+
+    PASS  slack        42 of 42 items passed, 3700 s
+    PASS  power        4 of 4 items passed, 3940 s
+    PASS  mutants      2 of 2 items passed, 5566 s
+    PASS  drc          3 of 3 items passed, 11028 s
+            note: the deck ran on 961 of the die's 4802 windows; --seed draws others
+
+Clocks, LVS, IR and routing were still running when the session closed, so the top's
+verdict on R5 is not known, and ``make signoff`` did not reach its own checks.
+
 The project's own checks, run from the same commit on the same build beside the top's run,
 all passed but one: flat timing across the hierarchy, on the sign-off's parasitics of both
 levels, missed setup by 1.3 ps::
