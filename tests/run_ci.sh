@@ -4,8 +4,10 @@ set -u
 cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
-# The top's mutant check is the longest step, so it gets the most jobs
-top_jobs=${CI_TOP_JOBS:-8}
+# The top's mutant check is the longest step. It gets a job for every core, since the
+# other steps end in its first half and leave their cores to it.
+cores=$(nproc)
+top_jobs=${CI_TOP_JOBS:-$((cores > 8 ? cores : 8))}
 lane_jobs=${CI_LANE_JOBS:-4}
 
 passed=0
@@ -41,18 +43,18 @@ unit_tests() {
     return $status
 }
 
-step unit_tests unit_tests
-
-# The two function runs and the flow run side by side; their reports print in order
+# Every step side by side; their reports print in order
 step signoff_larvikite_sre signoff_function larvikite_sre "$top_jobs" > "$logs/step_top.txt" &
 top=$!
 step signoff_sre_lane signoff_function sre_lane "$lane_jobs" > "$logs/step_lane.txt" &
 lane=$!
 step flow make ci-flow > "$logs/step_flow.txt" &
 flow=$!
-wait $top $lane $flow
+step unit_tests unit_tests > "$logs/step_unit.txt" &
+unit=$!
+wait $top $lane $flow $unit
 
-for name in top lane flow; do
+for name in top lane flow unit; do
     cat "$logs/step_$name.txt"
     grep -q '^PASS' "$logs/step_$name.txt" && passed=$((passed + 1)) || {
         failed=$((failed + 1))

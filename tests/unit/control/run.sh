@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_control}
-flags=(--binary --timing -j 4 --timescale 1ns/1ps -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-MODDUP)
+flags=(--binary --timing -j 4 --timescale 1ns/1ps --output-split-cfuncs 2000 -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-MODDUP)
 here=$root/tests/unit/control
 rtl=$root/rtl
 sram=$root/tb/models/fakeram7_64x256.sv

@@ -6,7 +6,9 @@ OUT=${OUT:-$ROOT/build/unit_top}
 RTL=$ROOT/rtl
 TESTS=$ROOT/tests/unit/top
 KIT_SEQ=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-FLAGS="--binary --timing -j 4 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-SPECIFYIGN"
+# The egress crossbar comes out as one function of 28,000 lines, which took gcc 11 minutes
+# in one piece and 29 s split
+FLAGS="--binary --timing -j 4 --threads 1 --timescale 1ns/1ps --output-split-cfuncs 2000 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-SPECIFYIGN"
 
 run() {
   name=$1
