@@ -288,22 +288,21 @@ check-handoff-fails: $(HANDOFF_SEQ_LIBS)
 	@grep -q 'hold.*differs' $(HANDOFF_FAULT)/compare.log || { echo "check_handoff failed for another cause"; exit 1; }
 
 # Whole sign-off: every level from the committed files to GDS and views, the sign-off
-# command on both levels side by side, then the project's own checks and the hand-off SDC
-# against the sign-off's slack.
-# The top's run reads the lane's verdict only in its last step, hours after the lane's
-# run has ended, so the two start together. The lane's run gets four jobs, to leave memory
-# for the top's first hour, and the hand-off set is built after it.
+# command on each level one after the other, then the project's own checks and the
+# hand-off SDC against the sign-off's slack. The hand-off set is built beside the lane's
+# run. The top's run must start after the lane's has ended: it looks for the lane's report
+# once, early in its run, and a lane run that empties its folder at the same time leaves
+# the top's levels check with no report (seen in the run of d5b5314).
 # Every part runs even when one before it fails; the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after a change that
 # moves them; --release applies the release bars.
 SIGNOFF_FLAGS ?=
 signoff: route-sre_lane gds-sre_lane views-sre_lane route-larvikite_sre gds-larvikite_sre
 	status=0; \
-	{ signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff_sre_lane.log 2>&1; \
-	  lane_status=$$?; $(MAKE) handoff > $(BUILD)/handoff.log 2>&1 || lane_status=1; exit $$lane_status; } & lane=$$!; \
+	$(MAKE) handoff > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
+	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	wait $$handoff || { tail -20 $(BUILD)/handoff.log; status=1; }; \
 	signoff run signoff/larvikite_sre.toml --out $(BUILD)/signoff/larvikite_sre -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	wait $$lane || status=1; \
-	cat $(BUILD)/signoff_sre_lane.log; tail -3 $(BUILD)/handoff.log; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	exit $$status

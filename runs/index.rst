@@ -396,3 +396,13 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 115,782; 55,498 synthesis
      - flat timing on the sign-off's parasitics +2.6 ps setup, +11.3 ps hold; no whole sign-off yet ("Lane outline and the rebuild of both levels")
+   * - R6 (clean clone)
+     - R6 rebuilt from a fresh clone of d5b5314; DEF byte-identical to R6
+     - sign-off
+     - +3.5 (sign-off)
+     - 0
+     - +11.3 (FF, sign-off)
+     - 0
+     - 0 in 961 of 4,802 windows
+     - 115,782; 55,490 synthesis
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on the SDC audit's time-out and the levels check ("Sign-off from a clean clone on d5b5314 (L13 and R6)")
