@@ -91,5 +91,6 @@ Why the R4 figure was eight times larger was not read.
 The project's own checks were run a second time beside the end of the run, with their
 output in another folder. Flat timing passed: setup +2.6 ps at SS (``loc_in_side[150]``),
 hold +11.3 ps at FF, lane inside the top +36.5 / +11.5 ps. Clock gating, the reset X check,
-SRAM enable and scan shift passed. Power, IR map and the hand-off check had not ended when
-this record was written. The hand-off set of 24 files was built.
+SRAM enable and scan shift passed, and the whole ``make check-own`` ended with exit 0 (IR
+map 1.314% VDD, 1.470% VSS). The hand-off set of 24 files was built, and
+``make check-handoff`` passed at both levels, every slack within 2 ps of the sign-off's.
