@@ -293,6 +293,9 @@ check-handoff-fails: $(HANDOFF_SEQ_LIBS)
 # run. The top's run must start after the lane's has ended: it looks for the lane's report
 # once, early in its run, and a lane run that empties its folder at the same time leaves
 # the top's levels check with no report (seen in the run of d5b5314).
+# The lane's run gets twelve jobs and the top's ten: the top's single-threaded SDC audit is
+# its longest part, and it runs slower on a loaded machine (run of d5b5314). The own checks
+# run two at a time, four threads in all.
 # Every part runs even when one before it fails; the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after a change that
 # moves them; --release applies the release bars.
@@ -300,10 +303,10 @@ SIGNOFF_FLAGS ?=
 signoff: route-sre_lane gds-sre_lane views-sre_lane route-larvikite_sre gds-larvikite_sre
 	status=0; \
 	$(MAKE) handoff > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
-	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	wait $$handoff || { tail -20 $(BUILD)/handoff.log; status=1; }; \
-	signoff run signoff/larvikite_sre.toml --out $(BUILD)/signoff/larvikite_sre -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-own || status=1; \
+	signoff run signoff/larvikite_sre.toml --out $(BUILD)/signoff/larvikite_sre -j 10 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -j2 check-own || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	exit $$status
 
