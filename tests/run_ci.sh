@@ -25,6 +25,7 @@ step() {
         failed=$((failed + 1))
         failed_steps="$failed_steps $name"
         echo "FAIL  $name  $((SECONDS - start)) s  (log: $logs/$name.log)"
+        grep -E '^unit suite .* failed|: 0 passed, [1-9]' "$logs/$name.log" | head -10
         tail -15 "$logs/$name.log"
     fi
 }
@@ -38,7 +39,7 @@ signoff_function() {
 unit_tests() {
     local status=0
     for suite in ref merge control memory top; do
-        bash "tests/unit/$suite/run.sh" || status=1
+        bash "tests/unit/$suite/run.sh" || { echo "unit suite $suite failed"; status=1; }
     done
     return $status
 }

@@ -4,7 +4,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_control}
-flags=(--binary --timing -j 4 --timescale 1ns/1ps --output-split-cfuncs 2000 -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-MODDUP)
+# No --output-split-cfuncs here: the split loses the fork variables of tb_lane's timing
+# code and gcc stops on them (CI of a8757b1)
+flags=(--binary --timing -j 4 --timescale 1ns/1ps -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-MODDUP)
 here=$root/tests/unit/control
 rtl=$root/rtl
 sram=$root/tb/models/fakeram7_64x256.sv
