@@ -289,9 +289,10 @@ check-handoff-fails: $(HANDOFF_SEQ_LIBS)
 
 # Whole sign-off: every level from the committed files to GDS and views, the sign-off
 # command on each level one after the other, then the project's own checks and the
-# hand-off SDC against the sign-off's slack. The hand-off set is built beside the lane's
-# run. The top's run must start after the lane's has ended: it looks for the lane's report
-# once, early in its run, and a lane run that empties its folder at the same time leaves
+# hand-off SDC against the sign-off's slack. The hand-off set is built beside the two runs:
+# on aacee94 it took 53 minutes, longer than the lane's run, and the top's run waited on it.
+# The top's run must start after the lane's has ended: it looks for the lane's report once,
+# early in its run, and a lane run that empties its folder at the same time leaves
 # the top's levels check with no report (seen in the run of d5b5314).
 # The lane's run gets twelve jobs and the top's ten: the top's single-threaded SDC audit is
 # its longest part, and it runs slower on a loaded machine (run of d5b5314). The own checks
@@ -304,8 +305,8 @@ signoff: route-sre_lane gds-sre_lane views-sre_lane route-larvikite_sre gds-larv
 	status=0; \
 	$(MAKE) handoff > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
 	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane -j 12 $(SIGNOFF_FLAGS) || status=1; \
-	wait $$handoff || { tail -20 $(BUILD)/handoff.log; status=1; }; \
 	signoff run signoff/larvikite_sre.toml --out $(BUILD)/signoff/larvikite_sre -j 10 $(SIGNOFF_FLAGS) || status=1; \
+	wait $$handoff || { tail -20 $(BUILD)/handoff.log; status=1; }; \
 	$(MAKE) -j2 check-own || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	exit $$status
