@@ -406,3 +406,13 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0 in 961 of 4,802 windows
      - 115,782; 55,490 synthesis
      - lane SIGNOFF PASS; top SIGNOFF FAIL on the SDC audit's time-out and the levels check ("Sign-off from a clean clone on d5b5314 (L13 and R6)")
+   * - R6 (clean clone of aacee94)
+     - R6 rebuilt from a fresh clone of aacee94; DEF byte-identical to R6
+     - sign-off
+     - +3.5 (sign-off)
+     - 0
+     - +11.3 (FF, sign-off)
+     - 0
+     - 0 in 961 of 4,802 windows
+     - 115,782; 55,498 synthesis
+     - lane SIGNOFF PASS; the top's run in its SDC audit at 20:20, its 20 checks ended by then passed ("Sign-off from a clean clone on aacee94 (L13 and R6)")

@@ -1,0 +1,74 @@
+===================================================
+Sign-off from a clean clone on aacee94 (L13 and R6)
+===================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit aacee94 with an
+empty ``build/``, from 14:48 on 2026-12-24. That commit removed the five pending
+rows of the run on d5b5314 (the top's SDC audit and its levels check), ran the lane's
+sign-off with 12 jobs and the top's with 10, one after the other, and the own checks two
+at a time. The rebuild took 19 minutes and again gave the layouts of R6 and L13.
+
+Results
+-------
+
+The lane's run ended SIGNOFF PASS after 42 minutes (2,523 s), 28 checks passed, with the
+same figures as the run on d5b5314: ``runs/signoff.csv`` did not change::
+
+    PASS  slack        36 of 36 items passed, 260 s
+    PASS  sdc          20 of 20 items passed, 1285 s
+    PASS  drc          3 of 3 items passed, 1483 s
+            note: the deck ran on 58 of the die's 288 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 2413 s
+    PASS  mutants      2 of 2 items passed, 2450 s
+    PASS  gatesim      24 of 24 items passed, 2523 s
+    SIGNOFF PASS sre_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The hand-off set (24 files) took 53 minutes beside the lane's run, and ``make signoff``
+on aacee94 started the top's run only after it, 20 minutes after the lane's run ended.
+Commit 812d3cc builds the set beside both runs instead.
+
+The top's run started at 16:05. At 20:20 it had not ended: the SDC audit of both modes was
+in its second pass (func 3,800 and shift 2,960 of 7,099 ports). Every check that had ended
+by then passed, 20 of them::
+
+    PASS  mutants      2 of 2 items passed, 3244 s
+    PASS  slack        42 of 42 items passed, 3778 s
+    PASS  power        4 of 4 items passed, 4386 s
+            note: each sre_lane counts with the 43.99 mW of its own run
+    PASS  drc          3 of 3 items passed, 9573 s
+            note: the deck ran on 961 of the die's 4802 windows; --seed draws others
+
+Causes and findings
+-------------------
+
+The levels check found the lane's run on the same GDS, and the top's power check counted
+each lane with the 43.99 mW of its own run ("each sre_lane counts with the 43.99 mW of its
+own run"). That explains the top's power figure of the run on d5b5314, 49.9 mW: that run
+found no lane report, so the lanes counted nothing, and the figure held only the top's own
+cells. With the lanes it should be near 49.9 + 8 x 43.99 = 401.8 mW, as R4's 405.8 mW was
+(49.9 + 8 x 44.5); the report's figure is written when the run ends.
+
+The SDC audit ran in each mode at SS, a single-threaded session that traces every port in
+turn, before and after the SDC's exceptions (7,099 ports each pass, since no ports are
+grouped as alike). In func it started 63 minutes into the run; in shift it waited for a
+job slot until the top's DRC windows were done, 100 minutes in. Their pace was 37 to 97
+ports a minute, slowest over the same stretch of ports in both passes (about ports 3,000
+to 7,000), so that each pass took about two hours.
+
+Own checks
+----------
+
+``make -j2 check-own`` ran on this build by hand beside the top's run, from 17:35 once the
+top's sign-off parasitics were written, with the lowest claim on memory, and ended with exit
+0 at 18:40; ``make signoff`` runs it again after the top's run. Figures, all as on d5b5314:
+flat timing setup +2.6 ps at SS (``loc_in_side[150]``), hold +11.3 ps at FF, lane inside the
+top +23.7 / +11.5 ps; clock gating lane 94.54%, top 92.79%; SLVT lane 12.33%, top 16.24%;
+scan 4 x 1,873 lane flops and 82,900 flops on 24 top chains; reset X check, SRAM enable and
+the lane outline (0 shapes past it) pass; IR map 1.314% VDD, 1.470% VSS.
+
+Pictures
+--------
+
+The layout pictures drawn by ``scripts/layout_image.tcl`` from this build's final DEFs are
+byte-identical to the committed ``doc/images/sre_lane.png`` and ``doc/images/larvikite_sre.png``
+(R6 differs from R5 only in cell thresholds, which the picture does not show).
