@@ -38,6 +38,13 @@ by then passed, 20 of them::
     PASS  drc          3 of 3 items passed, 9573 s
             note: the deck ran on 961 of the die's 4802 windows; --seed draws others
 
+The SDC audit ended in both modes at 22:29, inside the time-out of 360 minutes::
+
+    PASS  exceptions   3 of 3 items passed, 23043 s
+    PASS  clocks       16 of 16 items passed, 23047 s
+    PASS  constrained  19 of 19 items passed, 23048 s
+    PASS  sdc          21 of 21 items passed, 23063 s
+
 Causes and findings
 -------------------
 
