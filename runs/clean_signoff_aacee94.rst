@@ -45,6 +45,24 @@ The SDC audit ended in both modes at 22:29, inside the time-out of 360 minutes::
     PASS  constrained  19 of 19 items passed, 23048 s
     PASS  sdc          21 of 21 items passed, 23063 s
 
+The session closed at about 22:40 with the top's run still going: its ir, lvs and routing
+checks were waiting for job slots (the second rail's IR solve had started at 22:03), and
+its levels, goals and record checks and the verdict were never written.
+
+The top's run again, on the same build
+--------------------------------------
+
+On 2026-12-24 at 22:56 the top's part of ``make signoff SIGNOFF_FLAGS=--record`` started
+again, alone, on the same build of the same clone of aacee94 (its rebuild, hand-off set and
+the lane's passing run of the afternoon), with 14 jobs. It was stopped by the kernel's
+memory killer at 23:43, 46 minutes in, after its first 14 checks had passed (bench,
+coverage, equiv, crossings, rtl, gatesim and mutants among them): the own checks ran beside
+it, and a dry run of ``make signoff`` (``make -n``), which runs the recipe's sub-makes and so
+started a second sign-off of the lane, took the rest. The top's run held 12 GB when it was
+stopped and the machine had 4 GB left. It started once more at 00:05 on 2026-12-25 with 12
+jobs and nothing beside it until its DRC check had ended. Commit 2a79aed makes ``make
+signoff`` start the own checks only then, with the highest OOM score.
+
 Causes and findings
 -------------------
 
