@@ -288,39 +288,53 @@ check-handoff-fails: $(HANDOFF_SEQ_LIBS)
 	@grep -q 'hold.*differs' $(HANDOFF_FAULT)/compare.log || { echo "check_handoff failed for another cause"; exit 1; }
 
 # Whole sign-off: every level from the committed files to GDS and views, the sign-off
-# command on each level one after the other, the project's own checks and the hand-off SDC
-# against the sign-off's slack. The hand-off set is built beside the two runs: on aacee94 it
-# took 53 minutes, longer than the lane's run, and the top's run waited on it.
+# command on each level one after the other, the project's own checks, the hand-off set and
+# the hand-off SDC against the sign-off's slack. `make signoff` is `make signoff-lane` then
+# `make signoff-top` on the same build; where a session can't hold both (about 1 hour and
+# 6 h 45 min), the two run one after the other in sessions of their own.
 # The top's run must start after the lane's has ended: it looks for the lane's report once,
 # early in its run, and a lane run that empties its folder at the same time leaves
 # the top's levels check with no report (seen in the run of d5b5314).
-# The own checks run beside the top's run, two at a time (four threads), once its DRC check
-# has ended: flat timing reads the sign-off's SPEF, and the top's SDC audit then runs for
-# hours on two cores with little memory. Run after the top, they added an hour to the run of
-# aacee94. Beside the top's DRC windows and benches the machine ran out of memory, and the
-# kernel stopped the top's run, so they start after it and are the first the kernel stops.
-# The top's output goes to $(BUILD)/signoff/larvikite_sre.log.
+# The hand-off set and the own checks run beside the top's run once its DRC check has ended:
+# flat timing reads the sign-off's SPEF, and the top's SDC audit then runs for about five
+# hours on two cores with little memory (the top's run on aacee94 of 2026-12-25). Run after
+# the top, the own checks added an hour to the run of aacee94, and the hand-off set built
+# beside the lane's run held back the top's by 20 minutes. Beside the top's DRC windows and
+# benches the machine ran out of memory and the kernel stopped the top's run, so they start
+# after it, with the highest OOM score. The top's output goes to $(BUILD)/signoff/larvikite_sre.log.
 # Every part runs even when one before it fails; the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after a change that
 # moves them; --release applies the release bars.
 SIGNOFF_FLAGS ?=
 TOP_SIGNOFF_LOG := $(BUILD)/signoff/larvikite_sre.log
-signoff: route-sre_lane gds-sre_lane views-sre_lane route-larvikite_sre gds-larvikite_sre
+SIGNOFF_LAYOUTS := route-sre_lane gds-sre_lane views-sre_lane route-larvikite_sre gds-larvikite_sre
+signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
-	$(MAKE) handoff > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
-	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane -j 12 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	exit $$status
+
+signoff-lane: $(SIGNOFF_LAYOUTS)
+	signoff run signoff/sre_lane.toml --out $(BUILD)/signoff/sre_lane -j 12 $(SIGNOFF_FLAGS)
+
+signoff-top: $(SIGNOFF_LAYOUTS)
+	status=0; \
+	test -f $(BUILD)/signoff/sre_lane/report.json || { echo "make signoff-top: no lane report; run make signoff-lane first"; exit 1; }; \
 	rm -f $(TOP_SIGNOFF_LOG) $(TOP_SIGNOFF_LOG).status; \
 	{ signoff run signoff/larvikite_sre.toml --out $(BUILD)/signoff/larvikite_sre -j 12 $(SIGNOFF_FLAGS); \
 	  echo $$? > $(TOP_SIGNOFF_LOG).status; } > $(TOP_SIGNOFF_LOG) 2>&1 & top=$$!; \
 	tail -n +1 -f --pid=$$top $(TOP_SIGNOFF_LOG) & \
 	until grep -qE '^(PASS|FAIL|ERROR) +drc ' $(TOP_SIGNOFF_LOG) 2>/dev/null || ! kill -0 $$top 2>/dev/null; do sleep 30; done; \
+	( echo 1000 > /proc/self/oom_score_adj; exec $(MAKE) handoff ) > $(BUILD)/handoff.log 2>&1 \
+		|| { tail -20 $(BUILD)/handoff.log; echo "make signoff-top: handoff failed"; status=1; }; \
 	( echo 1000 > /proc/self/oom_score_adj; exec $(MAKE) -j2 check-own ) > $(BUILD)/check-own.log 2>&1 \
-		|| { tail -30 $(BUILD)/check-own.log; echo "make signoff: check-own failed"; status=1; }; \
+		|| { tail -30 $(BUILD)/check-own.log; echo "make signoff-top: check-own failed"; status=1; }; \
 	wait $$top; sleep 2; \
-	[ "$$(cat $(TOP_SIGNOFF_LOG).status 2>/dev/null)" = 0 ] || { echo "make signoff: the top's run failed"; status=1; }; \
-	wait $$handoff || { tail -20 $(BUILD)/handoff.log; status=1; }; \
+	[ "$$(cat $(TOP_SIGNOFF_LOG).status 2>/dev/null)" = 0 ] || { echo "make signoff-top: the top's run failed"; status=1; }; \
 	$(MAKE) check-handoff || status=1; \
 	exit $$status
+
+.PHONY: signoff-lane signoff-top
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
