@@ -63,6 +63,73 @@ stopped and the machine had 4 GB left. It started once more at 00:05 on 2026-12-
 jobs and nothing beside it until its DRC check had ended. Commit 2a79aed makes ``make
 signoff`` start the own checks only then, with the highest OOM score.
 
+The top's run ended at 06:48 on 2026-12-25 after 6:43:28: SIGNOFF PASS larvikite_sre: 29
+passed; not applicable: frozen, antenna, rebuilt, faults, record::
+
+    PASS  gatesim      24 of 24 items passed, 1985 s
+    PASS  mutants      2 of 2 items passed, 2388 s
+    PASS  slack        42 of 42 items passed, 4659 s
+    PASS  power        4 of 4 items passed, 5058 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: each sre_lane counts with the 43.99 mW of its own run
+    PASS  drc          3 of 3 items passed, 8486 s
+            note: the deck ran on 961 of the die's 4802 windows; --seed draws others
+            note: 773854 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  exceptions   3 of 3 items passed, 20764 s
+    PASS  clocks       16 of 16 items passed, 20767 s
+    PASS  constrained  19 of 19 items passed, 20768 s
+    PASS  sdc          21 of 21 items passed, 20779 s
+    PASS  ir           2 of 2 items passed, 22541 s
+    PASS  lvs          7 of 7 items passed, 23219 s
+    PASS  routing      6 of 6 items passed, 24172 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       26 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS larvikite_sre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the report: power 401.8 mW (each lane with the 43.99 mW of its own run), setup
+slack +3.5 ps and hold slack +11.3 ps, IR drop 1.321%, 113324 timed endpoints, 26
+exceptions and 468 excepted endpoints. ``--record`` wrote them to runs/signoff.csv.
+
+``make -j2 check-own`` ran on this build after the top's DRC check, beside its SDC audit,
+and ended with exit 0; ``make check-handoff`` runs after the top's run, since it compares
+with the top's report.
+
+::
+
+    slvt_share: build/sre_lane/6_final.v: 4691 SLVT, 6812 LVT, 26556 RVT of 38059 cells, SLVT 12.33% (at most 35%)
+    clock_gating: build/sre_lane/6_final.v: 7083 of 7492 flops behind a clock gate, 94.54% (at least 92%) PASS
+    slvt_share: build/larvikite_sre/6_final.v: 18807 SLVT, 27976 LVT, 68999 RVT of 115782 cells, SLVT 16.24% (at m
+    clock_gating: build/larvikite_sre/6_final.v: 21313 of 22968 flops behind a clock gate, 92.79% (at least 92%) P
+    scan_chains: 7492 of 7492 scan flops on 4 chains
+    reset_xcheck: larvikite_sre PASS
+    reset_xcheck: sre_lane PASS
+    reset_xcheck: larvikite_sre PASS
+    scan_chains: 82900 of 82900 scan flops on 24 chains
+    flat_timing: flat.slow setup worst 0.0026 ns from loc_in_side[150] to g_ingress[6].u_loc.places_q[2]$_DFFE_PP_
+    flat_timing: flat.fast hold worst 0.0113 ns from g_ingress[4].u_nbr.in_flit_q[16]$_DFFE_PP_/QN to g_ingress[4]
+    flat_timing: views.slow setup worst 0.0026 ns from loc_in_side[150] to g_ingress[6].u_loc.places_q[2]$_DFFE_PP
+    flat_timing: views.fast hold worst 0.0113 ns from g_ingress[4].u_nbr.in_flit_q[16]$_DFFE_PP_/QN to g_ingress[4
+    flat_timing: lane.slow setup worst 0.0365 ns from u_nbr_ingress.side[1]$_DFFE_PP_/QN to u_credit.pick[0]$_SDFF
+    flat_timing: lane.fast hold worst 0.0115 ns from nbr_in_data[58] to u_nbr_ingress.s1_data[58]$_DFFE_PP_/D, 0 o
+    sram_enable: PASS
+    sram_enable: PASS
+    sram_enable: PASS
+    sram_enable: PASS
+    sram_enable: PASS
+    sram_enable: PASS
+    ir_map: sre_lane load 35.85 mW over 38059 cells, 6 SRAMs, 0 lanes
+    ir_map: sre_lane VDD worst drop 3.12 mV, 0.446% of 0.70 V (level's share 0.5%) PASS
+    ir_map: sre_lane VSS worst drop 2.93 mV, 0.419% of 0.70 V (level's share 0.5%) PASS
+    ir_map: sre_lane PASS
+    ir_map: larvikite_sre load 355.27 mW over 115782 cells, 0 SRAMs, 8 lanes
+    ir_map: larvikite_sre VDD worst drop 6.08 mV, 0.869% of 0.70 V (level's share 2.5%) PASS
+    ir_map: VDD both levels 1.314% (at most 3%) PASS
+    ir_map: larvikite_sre VSS worst drop 7.36 mV, 1.051% of 0.70 V (level's share 2.5%) PASS
+    ir_map: VSS both levels 1.470% (at most 3%) PASS
+    ir_map: larvikite_sre PASS
+    lane_outline: 0 shapes past the outline
+
 Causes and findings
 -------------------
 
@@ -70,8 +137,8 @@ The levels check found the lane's run on the same GDS, and the top's power check
 each lane with the 43.99 mW of its own run ("each sre_lane counts with the 43.99 mW of its
 own run"). That explains the top's power figure of the run on d5b5314, 49.9 mW: that run
 found no lane report, so the lanes counted nothing, and the figure held only the top's own
-cells. With the lanes it should be near 49.9 + 8 x 43.99 = 401.8 mW, as R4's 405.8 mW was
-(49.9 + 8 x 44.5); the report's figure is written when the run ends.
+cells. With the lanes it is 401.8 mW in the top's run of 2026-12-25 (49.9 + 8 x 43.99 = 401.8),
+as R4's 405.8 mW was (49.9 + 8 x 44.5).
 
 The SDC audit ran in each mode at SS, a single-threaded session that traces every port in
 turn, before and after the SDC's exceptions (7,099 ports each pass, since no ports are
