@@ -130,6 +130,23 @@ with the top's report.
     ir_map: larvikite_sre PASS
     lane_outline: 0 shapes past the outline
 
+The hand-off check: ``make check-handoff`` ran on this build from 04:10, beside the top's
+audit, and wrote its timing sessions (each hand-off SDC read in a fresh session with the
+hand-off netlist, Liberty and SPEF); its comparison with the lane's report passed there,
+and the top's had no report yet. After the top's run, scripts/check_handoff.py compared
+the same logs with both reports and ended with exit 0 (hand-off / sign-off, in ps)::
+
+      sre_lane func   slow  setup 36.91 / 36.91, hold 29.18 / 29.18
+      sre_lane func   fast  setup 191.05 / 191.05, hold 11.55 / 11.55
+      sre_lane shift  slow  setup 5339.99 / 5339.99, hold 29.18 / 29.18
+      sre_lane shift  fast  setup 5500.39 / 5500.39, hold 11.55 / 11.55
+    check_handoff: sre_lane passes, every figure within 2 ps
+      larvikite_sre func   slow  setup 3.47 / 3.47, hold 29.49 / 29.49
+      larvikite_sre func   fast  setup 209.59 / 209.59, hold 11.30 / 11.30
+      larvikite_sre shift  slow  setup 4812.85 / 4812.85, hold 29.49 / 29.49
+      larvikite_sre shift  fast  setup 5175.48 / 5175.48, hold 11.30 / 11.30
+    check_handoff: larvikite_sre passes, every figure within 2 ps
+
 Causes and findings
 -------------------
 

@@ -415,4 +415,4 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 0 in 961 of 4,802 windows
      - 115,782; 55,498 synthesis
-     - lane SIGNOFF PASS; the top's run cut by the session's end after its SDC audit had passed; run again on the same build on 2026-12-25: top SIGNOFF PASS; own checks exit 0 ("Sign-off from a clean clone on aacee94 (L13 and R6)")
+     - lane SIGNOFF PASS; the top's run cut by the session's end after its SDC audit had passed; run again on the same build on 2026-12-25: top SIGNOFF PASS; own checks exit 0, hand-off check exit 0 ("Sign-off from a clean clone on aacee94 (L13 and R6)")
