@@ -128,7 +128,7 @@ must therefore balance the sinks that launch and capture the engine's port data 
 arrival, as it would for any hard macro with its insertion delay in its timing views. The
 hand-off SDC files state the arrival as numbers at each corner.
 
-.. list-table:: Mean clock arrival at the top's registers (R5, flow's parasitics)
+.. list-table:: Mean clock arrival at the top's registers (R6 on the release build of d2fb91f, flow's parasitics)
    :header-rows: 1
 
    * - corner
@@ -170,7 +170,7 @@ The engine's grid is fed from bumps over the whole block on M9: each rail's bump
 50 um pitch, the other rail's offset by 25 um in both directions, with 16 um pads. The
 top's abstract cuts its VDD and VSS pins to the M9 straps under the pads.
 
-.. list-table:: Supply figures (R5 and L13, at TT from the bench's full-load activity)
+.. list-table:: Supply figures (R6 and L13 on the release build of d2fb91f, at TT from the bench's full-load activity)
    :header-rows: 1
 
    * - figure
