@@ -416,3 +416,13 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0 in 961 of 4,802 windows
      - 115,782; 55,498 synthesis
      - lane SIGNOFF PASS; the top's run cut by the session's end after its SDC audit had passed; run again on the same build on 2026-12-25: top SIGNOFF PASS; own checks exit 0, hand-off check exit 0 ("Sign-off from a clean clone on aacee94 (L13 and R6)")
+   * - R6 (release clone of d2fb91f)
+     - R6 rebuilt from a fresh clone of d2fb91f; DEF byte-identical to R6
+     - release sign-off
+     - -
+     - -
+     - -
+     - 0
+     - 0 in 1,931 of 4,802 top windows and 150 of 288 lane windows over several draws
+     - 115,782; 55,498 synthesis
+     - lane SIGNOFF PASS with --release on 2026-12-25; the top's release run not yet run ("Release 1.0: the release run on d2fb91f")
