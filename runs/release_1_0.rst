@@ -86,6 +86,12 @@ distinct windows over the draws. Every draw passed: 0 violations in its windows.
      - 9,671 s
      - 961
      - 426
+   * - ``larvikite_sre``
+     - 3
+     - 7
+     - 9,724 s
+     - 961
+     - 339
    * - ``sre_lane``
      - 0 (the lane's release run)
      - 12
@@ -129,13 +135,13 @@ distinct windows over the draws. Every draw passed: 0 violations in its windows.
      - 58
      - 7
 
-Checked over the draws: 1,931 of the top's 4,802 windows (40.2%) and 150 of the lane's 288
+Checked over the draws: 2,270 of the top's 4,802 windows (47.3%) and 150 of the lane's 288
 (52.1%); the rest are unchecked. The lane's draws gain little after the fourth: the draw
 weighs each window by the wires it holds, so windows with few wires are seldom picked, and
 which windows those are was not mapped. Each draw also notes markers in the rules that the
-kit's own blocks break (37,431 to 40,058 in the lane's draws, 772,124 to 777,324 in the
-top's), which the check does not judge. The top's seeds 3 (7 jobs, from 10:12) and 4 (8
-jobs, from 11:31) were still running when this was written.
+kit's own blocks break (37,431 to 40,058 in the lane's draws, 763,312 to 777,324 in the
+top's), which the check does not judge. The top's seed 4 (8 jobs, from 11:31) was still
+running when this was written.
 
 The top's part
 --------------
