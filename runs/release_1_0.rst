@@ -53,11 +53,12 @@ Further DRC draws on the release build
 
 The sign-off's DRC check runs the kit's deck on a draw of one window of 10 um in five,
 favouring windows that hold more wires; ``--seed`` draws others. Beside and after the
-lane's part, further draws ran alone, each ``signoff run signoff/NAME.toml --only drc
---seed N --out FOLDER`` with its own output folder, on the layouts of the release (the top's
-seed 1 in the clone of aacee94, whose GDS differs from the release build's only in its time
-stamps; every other draw in the release clone). ``scripts/drc_draw_windows.py`` counts the
-distinct windows over the draws. Every draw passed: 0 violations in its windows.
+lane's part, further draws ran as runs of their own, two or three side by side, each
+``signoff run signoff/NAME.toml --only drc --seed N --out FOLDER`` with its own output
+folder, on the layouts of the release (the top's seed 1 in the clone of aacee94, whose GDS
+differs from the release build's only in its time stamps; every other draw in the release
+clone). ``scripts/drc_draw_windows.py`` counts the distinct windows over the draws. Every
+draw passed: 0 violations in its windows.
 
 .. list-table::
    :header-rows: 1
