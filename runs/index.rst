@@ -423,6 +423,6 @@ clock tree), so its figures are estimates until the lane views come from a route
      - -
      - -
      - 0
-     - 0 in 2,270 of 4,802 top windows and 150 of 288 lane windows over several draws
+     - 0 in 2,555 of 4,802 top windows and 150 of 288 lane windows over several draws
      - 115,782; 55,498 synthesis
      - lane SIGNOFF PASS with --release on 2026-12-25; the top's release run not yet run ("Release 1.0: the release run on d2fb91f")

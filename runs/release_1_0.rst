@@ -93,6 +93,12 @@ draw passed: 0 violations in its windows.
      - 9,724 s
      - 961
      - 339
+   * - ``larvikite_sre``
+     - 4
+     - 8
+     - 7,663 s
+     - 961
+     - 285
    * - ``sre_lane``
      - 0 (the lane's release run)
      - 12
@@ -136,13 +142,12 @@ draw passed: 0 violations in its windows.
      - 58
      - 7
 
-Checked over the draws: 2,270 of the top's 4,802 windows (47.3%) and 150 of the lane's 288
+Checked over the draws: 2,555 of the top's 4,802 windows (53.2%) and 150 of the lane's 288
 (52.1%); the rest are unchecked. The lane's draws gain little after the fourth: the draw
 weighs each window by the wires it holds, so windows with few wires are seldom picked, and
 which windows those are was not mapped. Each draw also notes markers in the rules that the
 kit's own blocks break (37,431 to 40,058 in the lane's draws, 763,312 to 777,324 in the
-top's), which the check does not judge. The top's seed 4 (8 jobs, from 11:31) was still
-running when this was written.
+top's), which the check does not judge.
 
 The top's part
 --------------
