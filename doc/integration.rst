@@ -223,8 +223,8 @@ Each lane's six SRAMs have a March C- BIST, run through the lane's registers at
 0x100 + 16 ``l``. Writing 0x2 (``COMMAND.bist_start``) to index 0x1 starts it on an idle
 lane. ``STATUS`` (index 0x2) shows ``bist_busy`` (bit 1) and then ``bist_done`` (bit 2)
 646 ``clk`` cycles after the lane takes the write, with ``bist_fail`` (bit 3) and
-``BIST_FAIL`` (index 0x7) naming the failing SRAMs. A lane with an open segment or a
-staged chunk refuses the start and sets ``bist_refused`` (bit 4). The SRAMs' contents are
+``BIST_FAIL`` (index 0x7) naming the failing SRAMs. A lane with an open segment, a
+staged chunk or a BIST running refuses the start and sets ``bist_refused`` (bit 4). The SRAMs' contents are
 lost.
 
 Estimated, not run, or open

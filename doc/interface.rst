@@ -95,7 +95,8 @@ Top-level ports
    * - ``reg_clk``
      - in
      - 1
-     - register port clock, 250 MHz, asynchronous to ``clk``
+     - register port clock, up to 250 MHz, asynchronous to ``clk``; it may stop while no
+       access is in flight, and runs for the four cycles of each ``reg_rst_n``
    * - ``reg_rst_n``
      - in
      - 1
@@ -107,7 +108,9 @@ Top-level ports
    * - ``test_mode``
      - in
      - 1
-     - 1 in scan test: every clock gate is transparent and reset synchronizers are bypassed
+     - 1 in scan test: the reset synchronizers are bypassed. The clock gates take ``scan_en``
+       on their test pin, so they are transparent while ``scan_en`` is 1 and follow their
+       enables in capture
    * - ``scan_in``
      - in
      - 24
@@ -254,12 +257,11 @@ Neighbor and local ingress
 Both are valid/ready links of flits. ``nbr_in_ready`` and ``loc_in_ready`` come from
 registers, so a sender sees ready one cycle after the engine decides it. The local link
 carries the lane's own contribution, one stream per segment, segments in the order the
-lane will merge them. The neighbor link carries the previous hop's result streams,
-segment after segment in the previous hop's order, which need not be the order in which
-this lane merges them: the reorder window holds the chunks of later segments until the
-merge reaches them, and the credits bound how far each segment may run ahead. Within the
-granted window the chunks of one segment may arrive in any order, and the flits of one
-chunk are contiguous.
+lane will merge them. The neighbor link carries the previous hop's result streams
+in the order in which this lane merges the segments. The reorder window holds a segment's
+chunks that arrive out of order and the chunks of the next segments that run ahead within
+their credits. Within the granted window the chunks of one segment may arrive in any
+order, and the flits of one chunk are contiguous.
 
 Credit messages
 ---------------
@@ -278,7 +280,9 @@ sequence ``q`` only while its limit for ``s`` is at least ``q``.
 
 A credit reset tells the neighbor to drop every credit of this lane and to abandon any
 chunk that it has started toward it. Each lane sends one after ``rst_n`` ends and after a
-flush, before any grant. The neighbor must put no flit toward the lane on the link later
+flush, before any new grant. A grant that the lane chose in the cycle in which it takes
+the flush write can still leave ahead of the credit reset, up to two cycles after that
+edge. The credit reset cancels it. The neighbor must put no flit toward the lane on the link later
 than 16 cycles after the credit reset reaches its pins. From the end of the reset or the
 flush until 32 cycles after it sends the credit reset, the lane discards every neighbor
 flit, counting nothing and entering no error state, and grants nothing. The tail of a
@@ -299,7 +303,11 @@ Each lane's result flits go to the switch port named by its next-hop register. C
 are atomic on a port: once a port has sent a chunk's first flit, it sends only that
 chunk's flits until its ``eop``. Between chunks a port serves the lanes that point at it
 in round-robin order. The order of chunks from different lanes on one port is free;
-the chunks of one lane leave in order.
+the chunks of one lane leave in order. A port carries one chunk at a time at the rate at
+which its lane makes it (about one flit every two cycles at ``MERGE_WIDTH`` 2), so lanes
+that share a port share that rate. A write of ``NEXT_HOP`` applies from each lane's first
+chunk that no port has begun or picked, so chunks stay whole and each lane's chunks leave
+in order.
 
 Lane operation
 ==============
@@ -326,7 +334,9 @@ slot of the segment is read out by the merge for the last time, the slot is free
 the lane grants one chunk further. The grant for a freed slot leaves on
 ``nbr_credit_*`` at most six cycles after the slot's last read. The lane stops granting
 for a segment once its neighbor stream's last flit (``eos``) has arrived, and unused
-reserved slots of that segment return to the pool.
+reserved slots of that segment return to the pool. A write of ``CONFIG`` applies at once:
+an open segment is granted up to the new number of chunks ahead, and one that holds more
+gets no grant until it holds fewer.
 
 Output
 ------
@@ -366,12 +376,22 @@ abandoned upstream) is closed downstream the same way.
 
 A neighbor flit without ``sop`` outside a chunk cannot be attributed to a segment. The
 lane counts it once in ``NBR_DROPS`` and enters the link-error state: it drops every
-neighbor flit and grants nothing until software writes ``COMMAND.flush``.
+neighbor flit and grants nothing until software writes ``COMMAND.flush``. In that state
+each dropped chunk (each flit with ``sop``) is counted in ``NBR_DROPS`` too.
 
 A local chunk whose first flit has a sequence other than the next one of its segment,
-or ``pairs`` above 4, or that is longer than 16 flits, is dropped and counted in
-``LOC_DROPS``; its segment, if open, enters the error state. A local flit without ``sop``
-outside a chunk is dropped and counted.
+or ``pairs`` above 4, is dropped and counted in ``LOC_DROPS``. The lane stages a local
+chunk flit by flit, so a chunk that goes bad after its first flit (at a 16th flit without
+``eop``, a later flit with ``pairs`` above 4, or a short flit without ``eos``) keeps the
+flits before the bad one. Those are merged into the result, and the chunk is counted in
+``LOC_DROPS``. Either way the segment enters the error state and closes downstream with
+``err``. A failed chunk 0 still opens its segment, which then closes with ``err``. Each
+later chunk of that local stream is dropped and counted in ``LOC_DROPS``. A local flit
+without ``sop`` outside a chunk is dropped and counted.
+
+A chunk cut by a flit with ``sop`` before its ``eop`` is dropped and counted, and its
+segment enters the error state. On the local link the chunk that cuts it is dropped and
+counted too. On the neighbor link that chunk is checked like any other.
 
 Flush
 -----
@@ -383,12 +403,20 @@ output that a flush makes is the end of a result chunk under way, which leaves a
 flit with ``eop``, ``eos``, ``err`` and ``pairs`` = 0, so that the switch port that
 carries it is not held; a flush between chunks sends nothing.
 
+A local chunk whose first flit the lane takes no later than one cycle after it takes the
+flush write is flushed with the rest, and a later one opens its segment. At the top's pins
+the outcome for a header that arrives between the rise of ``reg_req`` and the rise of
+``reg_ack`` of that write is free. The rest of a local chunk under way at the flush is
+dropped without a count, and each later chunk of the flushed stream is dropped and
+counted in ``LOC_DROPS``. A flush while BIST runs lets the BIST finish.
+
 BIST
 ----
 
 ``COMMAND.bist_start`` runs March C- on the lane's six SRAMs in parallel, if the lane is
-idle (no open segment and the staging memory empty). Otherwise it is refused and
-``STATUS.bist_refused`` is set. While BIST runs, the lane grants no credit, arriving
+idle: no open segment, the staging memory empty and no BIST running. Otherwise it is
+refused and ``STATUS.bist_refused`` is set. A start written together with a flush is
+judged on the lane as it was before the flush. While BIST runs, the lane grants no credit, arriving
 neighbor and local chunks are dropped and counted, and ``STATUS.bist_busy`` is 1. At the
 end ``STATUS.bist_done`` is set, with ``STATUS.bist_fail`` and ``BIST_FAIL`` giving the
 failing banks. The SRAM contents are lost.
@@ -443,7 +471,8 @@ new request may start once ``reg_ack`` is low. Accesses take effect in the order
 acknowledged. A read returns the value that the top holds for the register (for a lane
 register, the mirror's) at an edge of ``clk`` between the rise of ``reg_req`` and the rise of
 ``reg_ack``. An address that names no register reads 0, and a write to it is
-acknowledged and ignored.
+acknowledged and ignored. Bits outside a register's fields read 0 and writes to them are
+ignored. A write to a read-only register is acknowledged and ignored.
 
 Reads of lane registers are served from the top: ``CONFIG`` from a copy kept at each
 write, the other lane registers from a mirror that each lane updates while it runs.
@@ -503,12 +532,15 @@ Lane ``l`` has registers at 0x100 + 16 ``l`` + index:
      - ``COMMAND``
      - WO, reads 0
      - 0
-     - bit 0 ``flush``, bit 1 ``bist_start``, bit 2 ``clear_counters``
+     - bit 0 ``flush``, bit 1 ``bist_start``, bit 2 ``clear_counters``; several bits may be
+       set in one write, and each acts
    * - 0x2
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``link_error``, 1 ``bist_busy``, 2 ``bist_done``, 3 ``bist_fail``, 4 ``bist_refused``, bits 9:5 open segments
+     - bit 0 ``link_error``, 1 ``bist_busy``, 2 ``bist_done``, 3 ``bist_fail``, 4 ``bist_refused``, bits 9:5 open segments.
+       ``bist_done`` and ``bist_fail`` stay set until the next accepted start;
+       ``bist_refused`` is set by a refused start and cleared by an accepted one
    * - 0x3
      - ``NBR_DROPS``
      - RO
@@ -570,7 +602,8 @@ Lane ports
 ==========
 
 ``sre_lane`` has one register on one side of each port, with no logic between that flop
-and the pin. ``MERGE_WIDTH`` (2 to 4, default 4) sets the pairs merged per cycle.
+and the pin. ``MERGE_WIDTH`` (2 to 4, default 2, from ``sre_pkg``, which also sizes the top's egress
+FIFOs) sets the pairs merged per cycle.
 
 .. list-table:: ``sre_lane`` ports
    :header-rows: 1
@@ -634,7 +667,10 @@ and the pin. ``MERGE_WIDTH`` (2 to 4, default 4) sets the pairs merged per cycle
 
 The top treats a lane as quiet when ``pwr_busy`` is low, every egress credit of the lane
 is home, every top stage toward and from the lane is empty and no register write to it
-is in flight. Only then may it stop the lane's clock. A flit or credit for the lane, a
+is in flight. ``pwr_busy`` is a register and may trail the lane's work by up to two
+cycles: it rises two cycles after the lane takes a flit, and drops for one cycle as BIST
+ends, before the ``STATUS`` push of ``bist_done`` is marked. The top therefore stops a lane
+only after its quiet conditions have held for 11 cycles in a row. A flit or credit for the lane, a
 register write, BIST and reset wake it, and the top sends into a lane only while its
 running bit is set. That bit is ``POWER_STATUS`` bit ``l``: in function (``scan_en`` low)
 and with ``rst_n`` high, lane ``l``'s clock has a rising edge at exactly those edges of
@@ -644,5 +680,6 @@ The lane marks a read-only register (``STATUS`` to ``BIST_FAIL``) whenever its v
 changes, and the four counters also at ``clear_counters``. It pushes one marked word per
 cycle on ``csr_st_*``, in round-robin order of index starting from the word after the one
 last pushed, and never pushes a word that is not marked. The acknowledge of a write (index
-0xF) waits until the words marked while the write takes effect have been pushed, and goes
-ahead of words marked later.
+0xF) waits until the words marked at the five edges after the lane takes the write have
+been pushed, and goes ahead of words marked later. A flit's count is marked two edges
+after the lane takes the flit.

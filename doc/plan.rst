@@ -145,9 +145,9 @@ lane at 35,700 cells at width 4 and 28,900 at width 2, so the lane is built at 2
 that comes nearest the 24,000-cell estimate, and merges two 64-pair chunks in 64 cycles.
 A lane then sends at most one result flit every two cycles, and the egress FIFOs are sized
 for that rate. When one stream is empty or
-its keys all lie below the other's, the merge takes one link's flits at one per cycle, so
-each link, each memory and each prefetch queue must sustain one flit per cycle on its own.
-On average each memory then sees half a write and half a read per cycle. The goal is at
+its keys all lie below the other's, the merge takes one link's pairs at ``MERGE_WIDTH`` a
+cycle (half a flit at width 2), so each link, each memory and each prefetch queue must
+sustain that rate on its own, one flit per cycle at width 4. On average each memory then sees half a write and half a read per cycle. The goal is at
 least 0.97 of ``MERGE_WIDTH`` sustained by the slowest lane in the bench's full-load run.
 
 Clocks
@@ -185,7 +185,9 @@ Modes and test
 ==============
 
 In ``func`` the engine runs its function with ``scan_en`` and ``test_mode`` at 0. In
-``shift`` both are 1, every clock gate is transparent and all clocks run at 10 ns. Every
+``shift`` both are 1 and all clocks run at 10 ns. The clock gates take ``scan_en`` on their
+test pin, so they are transparent while it is 1 and follow their enables in capture, and
+``test_mode`` bypasses the reset synchronizers. Every
 flop is a scan flop of the ``SDFH`` family, swapped in after the floorplan and stitched by
 location after the first global placement. Each lane has four chains; at the top, lane
 chains are joined in pairs to top chains 0 to 15, chains 16 to 22 hold the top's ``clk``
