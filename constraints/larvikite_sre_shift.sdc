@@ -33,11 +33,16 @@ source /opt/signoff/sdc.tcl
 set clock_at [at_mean_arrival clk]
 set reg_clock_at [at_mean_arrival reg_clk]
 
-# Every port at 40% of its clock's shift period
-set core_inputs [get_ports {nbr_in_valid* nbr_in_data* nbr_in_side* loc_in_valid* loc_in_data* loc_in_side* egr_grant* scan_en test_mode scan_in*}]
-set core_outputs [get_ports {nbr_in_ready* nbr_credit_* loc_in_ready* egr_valid* egr_data* egr_side* egr_lane* scan_out*}]
-set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set reg_outputs [get_ports {reg_ack reg_rdata*}]
+# Every port at 40% of its clock's shift period. Chain 23 holds the register port's
+# reg_clk flops, so its scan pins are timed on reg_clk, as in function.
+set core_chains {}
+for {set chain 0} {$chain < 23} {incr chain} { lappend core_chains $chain }
+set core_scan_inputs [lmap chain $core_chains { string cat "scan_in\[$chain\]" }]
+set core_scan_outputs [lmap chain $core_chains { string cat "scan_out\[$chain\]" }]
+set core_inputs [get_ports [concat {nbr_in_valid* nbr_in_data* nbr_in_side* loc_in_valid* loc_in_data* loc_in_side* egr_grant* scan_en test_mode} $core_scan_inputs]]
+set core_outputs [get_ports [concat {nbr_in_ready* nbr_credit_* loc_in_ready* egr_valid* egr_data* egr_side* egr_lane*} $core_scan_outputs]]
+set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[23]}]
+set reg_outputs [get_ports {reg_ack reg_rdata* scan_out[23]}]
 set_input_delay {*}$clock_at -max [expr {0.40 * $period}] $core_inputs
 set_input_delay {*}$clock_at -min 0 $core_inputs
 set_output_delay {*}$clock_at -max [expr {0.40 * $period}] $core_outputs

@@ -10,7 +10,7 @@ TOP_NETLIST ?= $(BUILD)/larvikite_sre/6_final.v
 TOP_DB ?= $(BUILD)/larvikite_sre/6_final.odb
 TOP_SPEF ?= $(BUILD)/larvikite_sre/6_final.spef
 
-OWN_CHECKS := gating slvt figures sram-enable scan xcheck power ir flat-timing lane-outline
+OWN_CHECKS := gating slvt figures sram-enable scan scan-timing xcheck power ir flat-timing lane-outline
 OWN_CHECK_TARGETS := check-own check-own-fails $(foreach check,$(OWN_CHECKS),check-$(check) check-$(check)-fails)
 .PHONY: $(OWN_CHECK_TARGETS)
 
@@ -151,6 +151,30 @@ check-scan-fails: $(SCAN)/lane.f $(SCAN)/lane_lengths.txt
 	sed 's#$(abspath $(GATES)/netlist.v)#$(abspath $(SCAN)/fault_netlist.v)#' $(SCAN)/lane.f > $(SCAN)/fault.f
 	cp $(SCAN)/lane_lengths.txt $(SCAN)/fault_lengths.txt
 	@$(call expect_failure,scan_shift,$(call scan_run,fault,scan_shift_tb),$(SCAN)/fault.out)
+
+# Scan pins: each keeps a hold check in both modes against its chain's clock, on the final
+# netlists at the slow corner (the top on the lane's slow view)
+SCAN_TIMING := $(CHECKS)/scan_timing
+scan_timing_run = env SCAN_TIMING_LEVEL=$(1) SCAN_TIMING_MODE=$(2) SCAN_TIMING_SDC=$(3) \
+	SCAN_TIMING_NETLIST=$(if $(filter sre_lane,$(1)),$(LANE_NETLIST),$(TOP_NETLIST)) \
+	LANE_VIEW_LIB=$(LANE_VIEWS)/sre_lane_slow.lib \
+	$(call pnr_try,scripts/scan_port_timing.tcl,$(4)); status=$$?; \
+	grep '^scan_port_timing:' $(4); test $$status -eq 0 && grep -q '^scan_port_timing: .* PASS, ' $(4)
+
+check-scan-timing:
+	@mkdir -p $(SCAN_TIMING)
+	@$(call scan_timing_run,sre_lane,func,constraints/sre_lane.sdc,$(SCAN_TIMING)/sre_lane_func.log)
+	@$(call scan_timing_run,sre_lane,shift,constraints/sre_lane_shift.sdc,$(SCAN_TIMING)/sre_lane_shift.log)
+	@$(call scan_timing_run,larvikite_sre,func,constraints/larvikite_sre.sdc,$(SCAN_TIMING)/larvikite_sre_func.log)
+	@$(call scan_timing_run,larvikite_sre,shift,constraints/larvikite_sre_shift.sdc,$(SCAN_TIMING)/larvikite_sre_shift.log)
+
+# The case times chain 23's pins on clk in shift, as the shift constraints once did
+check-scan-timing-fails:
+	@mkdir -p $(SCAN_TIMING)
+	sed -f tests/cases/scan_timing_faults.sed constraints/larvikite_sre_shift.sdc > $(SCAN_TIMING)/fault_shift.sdc
+	@! cmp -s constraints/larvikite_sre_shift.sdc $(SCAN_TIMING)/fault_shift.sdc || { echo "scan_port_timing: the bad case changed nothing"; exit 1; }
+	@$(call expect_failure,scan_port_timing,$(call scan_timing_run,larvikite_sre,shift,$(SCAN_TIMING)/fault_shift.sdc,$(SCAN_TIMING)/fault.log),$(SCAN_TIMING)/fault.out)
+	@grep 'scan_in\[23\]: no hold check' $(SCAN_TIMING)/fault.log
 
 # Four-state reset: the top's RTL, the lane's RTL (its own bench), the lane's netlist and the
 # top's netlist with the lane's in every lane
