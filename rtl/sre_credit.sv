@@ -5,7 +5,10 @@
 module sre_credit
   import sre_pkg::*;
 #(
-  parameter int QUIET_CYCLES = 32
+  // The window is 32 cycles at the top's pins. A far lane's flits and credit messages each
+  // pass the west-edge register and a repeater, four cycles in all, and the ingress register
+  // adds one, so the ingress drops what it takes up to 37 edges after the credit reset leaves.
+  parameter int QUIET_CYCLES = 37
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -109,7 +112,6 @@ module sre_credit
       pick_valid <= 1'b0;
       pick <= '0;
     end else begin
-      // One cycle more than the window, because the ingress sees a flit a cycle after the pins
       if (send_reset) begin
         reset_pending <= 1'b0;
         quiet_count <= 6'(QUIET_CYCLES + 1);

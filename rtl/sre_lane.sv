@@ -160,7 +160,13 @@ module sre_lane
   logic datapath_busy;
   logic lane_idle;
 
-  assign lane_idle = (open_count == 5'd0) & !staging_busy & !reorder_busy;
+  // A local flit in the ingress register reaches the staging memory at the edge that takes
+  // the start, so it counts as work. Both links drop from that edge on, a cycle before
+  // bist_busy rises, and a second start in that cycle is refused.
+  logic bist_run;
+
+  assign lane_idle = (open_count == 5'd0) & !staging_busy & !reorder_busy & !loc_wr_valid & !bist_start;
+  assign bist_run = bist_start | bist_busy;
 
   sre_ingress #(
     .NEIGHBOR(1'b1)
@@ -168,7 +174,7 @@ module sre_lane
     .clk           (clk),
     .rst_n         (rst_n),
     .flush         (flush),
-    .bist_busy     (bist_busy),
+    .bist_busy     (bist_run),
     .quiet         (quiet),
     .in_valid      (nbr_in_valid),
     .in_data       (nbr_in_data),
@@ -217,7 +223,7 @@ module sre_lane
     .clk           (clk),
     .rst_n         (rst_n),
     .flush         (flush),
-    .bist_busy     (bist_busy),
+    .bist_busy     (bist_run),
     .quiet         (1'b0),
     .in_valid      (loc_in_valid),
     .in_data       (loc_in_data),
