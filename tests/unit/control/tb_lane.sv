@@ -292,7 +292,7 @@ module tb_lane #(
   endtask
 
   // Flits without sop: a flood from the end of a reset or flush through the last cycle of the
-  // quiet window (the 32 cycles from the one in which the credit reset is on the port), and a
+  // quiet window (the 37 cycles from the one in which the credit reset is on the port), and a
   // single stray, at once after the window with stray_after
   bit flood = 1'b0;
   bit stray_now = 1'b0;
@@ -300,7 +300,7 @@ module tb_lane #(
   bit stray_after = 1'b0;
   int since_reset = -1;
   int flood_flits = 0;
-  localparam int QUIET_WINDOW = 32;
+  localparam int QUIET_WINDOW = 37;
 
   always @(negedge clk) begin
     nbr_in_valid <= 1'b0;
