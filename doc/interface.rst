@@ -283,11 +283,16 @@ chunk that it has started toward it. Each lane sends one after ``rst_n`` ends an
 flush, before any new grant. A grant that the lane chose in the cycle in which it takes
 the flush write can still leave ahead of the credit reset, up to two cycles after that
 edge. The credit reset cancels it. The neighbor must put no flit toward the lane on the link later
-than 16 cycles after the credit reset reaches its pins. From the end of the reset or the
-flush until 32 cycles after it sends the credit reset, the lane discards every neighbor
-flit, counting nothing and entering no error state, and grants nothing. The tail of a
-chunk cut by the reset, or a chunk sent before it, can therefore never be taken for one
-of a restarted segment. After that window the first flit it takes must have ``sop``.
+than 16 cycles after the credit reset reaches its pins. With eight cycles of link delay
+each way, the last such flit is at the engine's pins 32 cycles after the credit reset was
+on them. From the end of the reset or the flush the lane discards every neighbor flit,
+counting nothing and entering no error state, and grants nothing, up to and including a
+flit presented at the pins 32 cycles after the cycle in which the credit reset is on
+``nbr_credit_*`` (34 cycles on lanes 0, 1, 4 and 5). The tail of a chunk cut by the reset,
+or a chunk sent before it, can therefore never be taken for one of a restarted segment.
+After that window the first flit it takes must have ``sop``. While the window runs after a
+flush, neighbor flits are discarded without a count even if a BIST started by the same
+write is running.
 
 Egress
 ------
@@ -420,6 +425,12 @@ judged on the lane as it was before the flush. While BIST runs, the lane grants 
 neighbor and local chunks are dropped and counted, and ``STATUS.bist_busy`` is 1. At the
 end ``STATUS.bist_done`` is set, with ``STATUS.bist_fail`` and ``BIST_FAIL`` giving the
 failing banks. The SRAM contents are lost.
+
+The lane judges the start at the edge after it takes the write, and drops arriving chunks
+from that edge on. At the lane's ports, a local first header that the lane takes at the
+write's edge or earlier therefore has the start refused, and one that it takes later is
+dropped and counted. At the top's pins the outcome for a local header that arrives between
+the rise of ``reg_req`` and the rise of ``reg_ack`` of the write is free, one of these two.
 
 The march walks the 64 words of each SRAM in six elements, with words of all zeros (0) and
 all ones (1):
@@ -664,6 +675,12 @@ FIFOs) sets the pairs merged per cycle.
      - in, out
      - 4, 4
      - the lane's four scan chains
+
+At its own ports the lane discards neighbor flits after a reset or flush up to and
+including one presented 36 cycles after the cycle in which its credit reset is on
+``nbr_credit_*``. The top's west-edge register, and on lanes 2, 3, 6 and 7 its repeater
+stage, each take one cycle each way, so the window of Credit messages holds at the top's
+pins on every lane.
 
 The top treats a lane as quiet when ``pwr_busy`` is low, every egress credit of the lane
 is home, every top stage toward and from the lane is empty and no register write to it

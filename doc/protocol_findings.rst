@@ -227,9 +227,12 @@ only.
 3. The tracker reads, checks and writes an entry in one cycle after the
    ingress register, so back-to-back headers of one segment (case D) need no
    bypass. The credit unit still reads through that write.
-4. The quiet window runs from the end of the reset or flush until 32 cycles
-   after the credit reset leaves the lane, and a flit without ``sop`` after the
-   window puts the lane in link error.
+4. The quiet window runs from the end of the reset or flush, and the ingress
+   discards what it takes up to 37 edges after the credit reset leaves the
+   lane: 36 cycles at the lane's ports, 32 at the top's pins on lanes 2, 3, 6
+   and 7 and 34 on the others, since the top's west-edge register and repeater
+   stage each take a cycle each way. A flit without ``sop`` after the window
+   puts the lane in link error.
 
 The tracker's unit test also found a case that the models leave out: when a
 use of a segment number in between is a first-hop segment at this lane, the
