@@ -1111,6 +1111,101 @@ module larvikite_sre_tb;
         env.fail($sformatf("ready %0d cycles after rst_n in test mode, %0d in function mode", test_cycles,
                            function_cycles));
     end
+
+    step("quiet window at the pins after rst_n and after a flush");
+    quiet_window();
+  endtask
+
+  // The neighbor may put a flit on the link until 16 cycles after the credit reset reaches it,
+  // and the link may take eight cycles each way, so a flit at the pins up to 32 cycles after
+  // the credit reset left them must be discarded, uncounted, with no link error. One flit
+  // without sop goes to every lane k cycles after its own credit reset at the pins (edge C),
+  // k = 20 to 32, after rst_n and after a COMMAND.flush write.
+  localparam int QUIET_FIRST = 20;
+  localparam int QUIET_LAST = 32;
+
+  task automatic probe_quiet(int k, output bit [LANES-1:0] late);
+    bit [LANES-1:0] waiting;
+    bit [LANES-1:0] offered;
+    longint at[LANES];
+    waiting = '1;
+    offered = '0;
+    late = '0;
+    for (int i = 0; i < 3000 && (waiting != 0 || offered != 0); i++) begin
+      @(posedge clk);
+      #(DRIVE_NS / 2.0);
+      for (int l = 0; l < LANES; l++) begin
+        if (offered[l] && env.cycle == at[l]) begin
+          offered[l] = 1'b0;
+          late[l] = env.neighbor_valid[l];
+        end
+        if (waiting[l] && env.credit_reset_cycle[l] >= 0 && env.cycle == env.credit_reset_cycle[l] + k - 1) begin
+          flit_t flit;
+          flit.data = sre_ref_stream::fill_data(env.rng);
+          flit.side = make_side(1'b0, 4'd0, 1'b0, 12'd0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd4);
+          env.neighbor_extra[l].push_back(flit);
+          waiting[l] = 1'b0;
+          offered[l] = 1'b1;
+          at[l] = env.cycle + 1;
+        end
+      end
+    end
+    if (waiting != 0)
+      env.fail($sformatf("quiet window probe: no credit reset on lanes %b", waiting));
+  endtask
+
+  task automatic quiet_window();
+    logic [31:0] drops[LANES];
+    logic [31:0] value;
+    string failed[2][LANES];
+    string first_seen[2][LANES];
+    string cause[2];
+    cause = '{"rst_n", "a flush"};
+    for (int by_flush = 0; by_flush < 2; by_flush++) begin
+      for (int l = 0; l < LANES; l++) begin
+        failed[by_flush][l] = "";
+        if (by_flush == 1)
+          reg_read(lane_reg(l, LREG_NBR_DROPS), drops[l]);
+        else
+          drops[l] = 0;
+      end
+      for (int k = QUIET_FIRST; k <= QUIET_LAST; k++) begin
+        bit [LANES-1:0] late;
+        for (int l = 0; l < LANES; l++)
+          env.credit_reset_cycle[l] = -1;
+        fork
+          probe_quiet(k, late);
+          if (by_flush == 1) begin
+            for (int l = 0; l < LANES; l++) begin
+              env.flush_lane(l);
+              reg_write(lane_reg(l, LREG_COMMAND), 32'h1);
+            end
+          end else begin
+            core_reset(CORE_RESET_CYCLES, 0.3);
+          end
+        join
+        wait_credit_resets();
+        cycles(40);
+        for (int l = 0; l < LANES; l++) begin
+          logic [31:0] status;
+          if (late[l])
+            env.fail($sformatf("lane %0d: flit without sop not taken at C + %0d after %s, nbr_in_ready low", l, k,
+                               cause[by_flush]));
+          reg_read(lane_reg(l, LREG_NBR_DROPS), value);
+          reg_read(lane_reg(l, LREG_STATUS), status);
+          if (value != drops[l] || status[0]) begin
+            if (failed[by_flush][l] == "")
+              first_seen[by_flush][l] = $sformatf("NBR_DROPS %0d (was %0d), STATUS %08h", value, drops[l], status);
+            failed[by_flush][l] = {failed[by_flush][l], $sformatf(" %0d", k)};
+          end
+          drops[l] = value;
+        end
+      end
+      for (int l = 0; l < LANES; l++)
+        if (failed[by_flush][l] != "")
+          env.fail($sformatf("lane %0d: a flit without sop k cycles after the credit reset at the pins, after %s, was counted or set link_error for k =%s (first: %s); the window must hold to k = %0d",
+                             l, cause[by_flush], failed[by_flush][l], first_seen[by_flush][l], QUIET_LAST));
+    end
   endtask
 
   // Cycles from the rise of rst_n to nbr_in_ready of lane 0
@@ -1224,6 +1319,85 @@ module larvikite_sre_tb;
 
     step("BIST on every lane, timed");
     bist_timed();
+
+    step("BIST start against a local first header");
+    bist_against_header();
+  endtask
+
+  // COMMAND.bist_start on an idle lane while the first header of a one-chunk local stream
+  // reaches the pins k cycles after the rise of reg_req of the write, k = 3 to 10 over the
+  // lanes. Either the start is refused and the segment merges, or BIST runs, the local chunk
+  // is dropped and counted and no segment opens.
+  task automatic bist_against_header();
+    sre_tb_segment seg[LANES];
+    logic [31:0] loc_before[LANES];
+    logic [31:0] early[LANES];
+    longint request_cycle[LANES];
+    string where[LANES];
+    real last_request_ns;
+    for (int l = 0; l < LANES; l++)
+      reg_read(lane_reg(l, LREG_LOC_DROPS), loc_before[l]);
+    for (int l = 0; l < LANES; l++) begin
+      automatic int k = l + 3;
+      seg[l] = env.new_segment(l, KIND_OVERLAP, 12, 12, 40);
+      fork
+        reg_write(lane_reg(l, LREG_COMMAND), 32'h2);
+        begin
+          wait (reg_req === 1'b1);
+          request_cycle[l] = env.cycle;
+          repeat (k - 1)
+            @(posedge clk);
+          #(DRIVE_NS / 2.0);
+          env.add_segment(seg[l]);
+        end
+      join
+      last_request_ns = request_ns;
+      wait_until(acknowledge_ns + 18 * period_ns);
+      reg_read(lane_reg(l, LREG_STATUS), early[l]);
+      where[l] = $sformatf("lane %0d, header presented %0d and taken %0d cycles after reg_req rose", l, k,
+                           seg[l].open_cycle - request_cycle[l]);
+      if (early[l][1] && early[l][9:5] != 0)
+        env.fail($sformatf("%s: STATUS %08h while BIST runs, %0d segment open", where[l], early[l], early[l][9:5]));
+    end
+    wait_until(last_request_ns + (BIST_CYCLES + PUSH_CYCLES + 20) * period_ns);
+
+    for (int l = 0; l < LANES; l++) begin
+      if (early[l][4] && !early[l][1]) begin
+        $display("BENCH %s: start refused", where[l]);
+      end else if (early[l][1] && !early[l][4]) begin
+        logic [31:0] status;
+        logic [31:0] fail_bits;
+        logic [31:0] drops;
+        reg_read(lane_reg(l, LREG_STATUS), status);
+        reg_read(lane_reg(l, LREG_BIST_FAIL), fail_bits);
+        reg_read(lane_reg(l, LREG_LOC_DROPS), drops);
+        if ((status & 32'h3FE) !== 32'h4 || fail_bits !== 0)
+          env.fail($sformatf("%s: STATUS %08h BIST_FAIL %08h after BIST", where[l], status, fail_bits));
+        if (drops != loc_before[l] + 1 || seg[l].limit_seen >= 0 || seg[l].out_position != 0) begin
+          env.fail($sformatf("%s: BIST ran and LOC_DROPS went from %0d to %0d, highest grant %0d, %0d result flits; expected the chunk dropped and counted and no segment opened",
+                             where[l], loc_before[l], drops, seg[l].limit_seen, seg[l].out_position));
+        end else begin
+          $display("BENCH %s: BIST ran, local chunk dropped", where[l]);
+          seg[l].lost = 1'b1;
+          foreach (env.out_queue[l][i])
+            if (env.out_queue[l][i] == seg[l]) begin
+              env.out_queue[l].delete(i);
+              break;
+            end
+          foreach (env.neighbor_list[l][i])
+            if (env.neighbor_list[l][i] == seg[l]) begin
+              env.neighbor_list[l].delete(i);
+              break;
+            end
+        end
+      end else begin
+        env.fail($sformatf("%s: STATUS %08h after the start, neither bist_busy nor bist_refused", where[l], early[l]));
+      end
+    end
+    drain(5000, "BIST start against a local header");
+    for (int l = 0; l < LANES; l++)
+      if (early[l][4])
+        poll_reg(lane_reg(l, LREG_LOC_DROPS), '1, loc_before[l], 4, $sformatf("lane %0d LOC_DROPS after a refused start", l));
   endtask
 
   task automatic wait_until(real time_ns);
@@ -1920,7 +2094,7 @@ module larvikite_sre_tb;
     #0.001;
     if (!$value$plusargs("watchdog_us=%f", limit_us))
       case (test_name)
-        "workload", "two_lanes", "idle", "crossbar": limit_us = 60.0;
+        "workload", "two_lanes", "idle", "crossbar", "resets": limit_us = 60.0;
         default: limit_us = 40.0;
       endcase
     #(limit_us * 1000.0);

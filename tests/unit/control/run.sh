@@ -28,7 +28,7 @@ run() {
   if ! timeout 120 "$build/$name/V$top" +verilator+seed+${SEED:-1} > "$build/$name.log" 2>&1; then
     status=1
   fi
-  tail -3 "$build/$name.log"
+  grep -E '^[a-z_]+: (passed|failed)|[0-9]+ passed, [0-9]+ failed' "$build/$name.log" || tail -3 "$build/$name.log"
   grep -q "1 passed, 0 failed" "$build/$name.log" || status=1
 }
 
@@ -47,5 +47,6 @@ lane_rtl() {
 run local tb_local "$rtl/sre_pkg.sv" "$rtl/sre_ingress.sv" "$here/tb_local.sv"
 run lane tb_lane $(lane_rtl "${STAGING:-$rtl/sre_staging.sv}") "$here/tb_lane.sv"
 run lane_w4 tb_lane -GMERGE_WIDTH=4 $(lane_rtl "${STAGING_W4:-${STAGING:-$rtl/sre_staging.sv}}") "$here/tb_lane.sv"
+run lane_cases tb_lane_cases $(lane_rtl "${STAGING:-$rtl/sre_staging.sv}") "$here/tb_lane_cases.sv"
 
 exit $status
