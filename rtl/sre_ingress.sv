@@ -158,8 +158,8 @@ module sre_ingress
         end_seq = side.seq;
         end_slot = chk_slot;
       end else if (body) begin
-        end_valid = side.eop & tracked & !(keep & bad_here);
-        end_keep = keep;
+        end_valid = side.eop & tracked;
+        end_keep = keep & !bad_here;
       end
     end
 

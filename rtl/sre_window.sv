@@ -8,7 +8,8 @@
 // by a scan that starts at the oldest segment, so the segment being merged is never starved.
 // An entry stays open after its neighbor stream has gone out until the merge closes the
 // segment, so that a chunk arriving in between still errors it; the merge then cuts the
-// segment through seg_err.
+// segment through seg_err. An errored entry also waits for every chunk of its stream up to
+// the eos, and a number is opened again only once the neighbor takes grants for it.
 module sre_window
   import sre_pkg::*;
 #(
@@ -86,6 +87,14 @@ module sre_window
   localparam int N = SEGMENTS;
   localparam logic [2:0] MERGE_CREDITS = 3'(PREFETCH_DEPTH);
 
+  // A limit of 4,095 grants sequence 4,094, the last one a stream may have
+  localparam logic [SEQ_W-1:0] LIMIT_MAX = '1;
+
+  // The neighbor ignores grants for a number during 24 cycles after it sends that number's
+  // eos. A number opens again only after three ticks of an 11-cycle prescaler from its eos,
+  // 25 to 35 cycles after the eos flit was on the lane's pins, which costs two bits a number.
+  localparam int REUSE_TICK = 11;
+
   // Segment table
   logic             ent_valid [N];
   logic             ent_gen [N];
@@ -96,6 +105,13 @@ module sre_window
   logic             ent_merged [N];
   logic [SEQ_W-1:0] ent_limit [N];
   logic [4:0]       ent_resv [N];
+  logic [1:0]       reuse_wait [N];
+  logic [3:0]       reuse_prescale;
+  logic             reuse_tick;
+
+  // Neighbor chunk under way at the ingress, of a segment with an entry
+  logic             tail_busy;
+  logic [3:0]       tail_seg;
 
   // Slot table
   logic             slot_used [SLOTS];
@@ -156,8 +172,8 @@ module sre_window
   assign chk_err = ent_err[chk_seg];
   // Once an ended neighbor stream has gone to the merge, no sequence of it is granted any more,
   // although the limit still reads as if the stream were at its start. An errored segment
-  // keeps its entry until its eos, which may overtake earlier chunks, so every sequence below
-  // its limit stays granted and a late chunk is discarded without being counted.
+  // keeps its entry until every chunk up to its eos has arrived, in whatever order, so every
+  // sequence below its limit stays granted and a late chunk is discarded without being counted.
   assign chk_granted = !ent_first[chk_seg] & (chk_seq < ent_limit[chk_seg])
                      & (ent_err[chk_seg]
                         | (!(ent_passed[chk_seg] & ent_eos[chk_seg]) & (chk_seq >= chk_base)));
@@ -185,10 +201,17 @@ module sre_window
   side_t stage_hdr;
   logic  stage_first;
   logic  take_open;
+  logic  number_free [N];
+
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      number_free[s] = !ent_valid[s] & (reuse_wait[s] == '0);
+    end
+  end
 
   assign stage_hdr = side_t'(hdr_side);
   assign stage_first = stage_hdr.seq == '0;
-  assign take_open = hdr_valid & stage_first & !ent_valid[stage_hdr.seg] & !flush;
+  assign take_open = hdr_valid & stage_first & number_free[stage_hdr.seg] & !flush;
   assign hdr_take = hdr_valid & !flush & (!stage_first | take_open);
 
   // Sequencer issue
@@ -293,8 +316,16 @@ module sre_window
   logic             abort_inc [N];
   logic             scan_take [N];
   logic             scan_block [N];
+  logic             hdr_here [N];
+  logic             owed_up [N];
+  logic             owed_up_two [N];
+  logic             owed_down [N];
+  logic             settled [N];
 
   // Grant scan, second stage
+  logic             scan_head;
+  logic [SEQ_W-1:0] head_room;
+  logic [4:0]       scan_credits;
   logic [SEQ_W-1:0] scan_window;
   logic [4:0]       scan_need;
   logic [4:0]       pool_left;
@@ -303,13 +334,17 @@ module sre_window
   logic [4:0]       scan_grant;
   logic             scan_skip;
 
-  assign scan_window = ent_limit[scan_seg] - ((head_valid && (head_seg == scan_seg)) ? base : '0);
-  assign scan_need = credits - scan_window[4:0];
+  // Only the head's window can reach the last sequence: another segment's starts at 0
+  assign scan_head = head_valid && (head_seg == scan_seg);
+  assign head_room = LIMIT_MAX - base;
+  assign scan_credits = (scan_head && (head_room < {7'd0, credits})) ? head_room[4:0] : credits;
+  assign scan_window = ent_limit[scan_seg] - (scan_head ? base : '0);
+  assign scan_need = scan_credits - scan_window[4:0];
   assign pool_left = (pool > scan_last) ? pool - scan_last : 5'd0;
   assign scan_ok = scan_valid
                  & ent_valid[scan_seg] & !ent_err[scan_seg] & !ent_eos[scan_seg]
                  & !ent_first[scan_seg] & !ent_passed[scan_seg]
-                 & (scan_window < {7'd0, credits})
+                 & (scan_window < {7'd0, scan_credits})
                  & !hold & !flush;
   assign scan_amount = (scan_need < pool_left) ? scan_need : pool_left;
 
@@ -327,10 +362,20 @@ module sre_window
   logic [SEQ_W-1:0] beyond;
   logic [4:0]       shrink_resv;
   logic [4:0]       shrink_resv_accept;
+  logic             hdr_room_one;
+  logic             hdr_room_two;
+  logic             abort_room_one;
+  logic [4:0]       hdr_owed_one;
+  logic [4:0]       hdr_owed_two;
+  logic [4:0]       abort_owed_one;
 
-  assign hdr_limit_one = ent_limit[chk_seg] + SEQ_W'(1);
-  assign hdr_limit_two = ent_limit[chk_seg] + SEQ_W'(2);
-  assign abort_limit_one = ent_limit[abort_seg] + SEQ_W'(1);
+  // Grants of an errored segment stop at the last sequence
+  assign hdr_room_one = ent_limit[chk_seg] != LIMIT_MAX;
+  assign hdr_room_two = ent_limit[chk_seg] < LIMIT_MAX - SEQ_W'(1);
+  assign abort_room_one = ent_limit[abort_seg] != LIMIT_MAX;
+  assign hdr_limit_one = hdr_room_one ? ent_limit[chk_seg] + SEQ_W'(1) : LIMIT_MAX;
+  assign hdr_limit_two = hdr_room_two ? ent_limit[chk_seg] + SEQ_W'(2) : LIMIT_MAX;
+  assign abort_limit_one = abort_room_one ? ent_limit[abort_seg] + SEQ_W'(1) : LIMIT_MAX;
   assign head_limit_one = ent_limit[head_seg] + SEQ_W'(1);
   assign scan_limit = ent_limit[scan_seg] + SEQ_W'(scan_amount);
   assign end_limit = end_seq + SEQ_W'(1);
@@ -340,6 +385,9 @@ module sre_window
   assign beyond = ent_limit[end_seg] - end_limit;
   assign shrink_resv = ({7'd0, ent_resv[end_seg]} > beyond) ? ent_resv[end_seg] - beyond[4:0] : 5'd0;
   assign shrink_resv_accept = (shrink_resv != 5'd0) ? shrink_resv - 5'd1 : 5'd0;
+  assign hdr_owed_one = ent_resv[chk_seg] + 5'd1;
+  assign hdr_owed_two = ent_resv[chk_seg] + 5'd2;
+  assign abort_owed_one = ent_resv[abort_seg] + 5'd1;
 
   always_comb begin
     for (int s = 0; s < N; s++) begin
@@ -359,11 +407,24 @@ module sre_window
 
       // The scan yields to every other change of the segment in this cycle
       scan_block[s] = err_set[s] | eos_now[s] | ev_accept[s] | (consume & (head_seg == 4'(s)));
+
+      // An errored segment's reservation count holds the chunks still owed to it: each new
+      // grant adds one and each arriving chunk takes one, a repeat of a held chunk excepted
+      hdr_here[s] = (hdr_accept | hdr_discard | hdr_error) & (chk_seg == 4'(s)) & !chk_arrived;
+      owed_up_two[s] = hdr_inc[s] & abort_inc[s] & hdr_room_two & !hdr_here[s];
+      owed_up[s] = (hdr_inc[s] & abort_inc[s] & hdr_room_two & hdr_here[s])
+                 | (hdr_inc[s] & abort_inc[s] & hdr_room_one & !hdr_room_two & !hdr_here[s])
+                 | (hdr_inc[s] & !abort_inc[s] & hdr_room_one & !hdr_here[s])
+                 | (abort_inc[s] & !hdr_inc[s] & abort_room_one & !hdr_here[s]);
+      owed_down[s] = hdr_here[s] & !(hdr_inc[s] & hdr_room_one);
+      settled[s] = ent_first[s] | !ent_err[s]
+                 | (ent_eos[s] & (ent_resv[s] == 5'd0) & !(tail_busy & (tail_seg == 4'(s))));
     end
   end
 
   assign regrant_ok = !err_next[head_seg] & !eos_next[head_seg]
-                    & (head_window <= {7'd0, credits});
+                    & (head_window <= {7'd0, credits})
+                    & (ent_limit[head_seg] != LIMIT_MAX);
 
   // A segment left short sends the scan back to the head, and so does one skipped for an
   // event, a cycle later to keep the ingress decision off the scan registers
@@ -380,7 +441,7 @@ module sre_window
       // The entry goes once both its neighbor side and the merge are done with it
       ev_merged[s] = merged_valid & (merged_seg == 4'(s)) & ent_valid[s];
       release_entry[s] = (close[s] | (ent_passed[s] & (ent_eos[s] | ent_first[s])))
-                       & (ev_merged[s] | ent_merged[s]);
+                       & (ev_merged[s] | ent_merged[s]) & settled[s];
     end
   end
 
@@ -394,9 +455,16 @@ module sre_window
         ent_passed[s] <= 1'b0;
         ent_merged[s] <= 1'b0;
         ent_resv[s] <= '0;
+        reuse_wait[s] <= '0;
       end
     end else begin
       for (int s = 0; s < N; s++) begin
+        if (eos_now[s]) begin
+          reuse_wait[s] <= 2'd3;
+        end else if (reuse_tick && (reuse_wait[s] != '0)) begin
+          reuse_wait[s] <= reuse_wait[s] - 2'd1;
+        end
+
         if (ev_open[s]) begin
           ent_valid[s] <= 1'b1;
           ent_err[s] <= 1'b0;
@@ -417,7 +485,18 @@ module sre_window
           ent_err[s] <= err_next[s];
           ent_eos[s] <= eos_next[s];
 
-          if (err_next[s] || close[s]) begin
+          // The eos of an errored stream bounds what is owed as the kept eos does a reservation
+          if (err_next[s]) begin
+            if (eos_now[s]) begin
+              ent_resv[s] <= hdr_here[s] ? shrink_resv_accept : shrink_resv;
+            end else if (owed_up_two[s]) begin
+              ent_resv[s] <= hdr_owed_two;
+            end else if (owed_up[s]) begin
+              ent_resv[s] <= (chk_seg == 4'(s)) ? hdr_owed_one : abort_owed_one;
+            end else if (owed_down[s]) begin
+              ent_resv[s] <= accept_resv;
+            end
+          end else if (close[s]) begin
             ent_resv[s] <= '0;
           end else if (shrink[s]) begin
             ent_resv[s] <= ev_accept[s] ? shrink_resv_accept : shrink_resv;
@@ -524,6 +603,42 @@ module sre_window
       if (wr_valid && (wr_slot == 4'(i))) begin
         slot_tag[i] <= write_tag;
       end
+    end
+  end
+
+  // Reuse prescaler
+  assign reuse_tick = reuse_prescale == 4'(REUSE_TICK - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      reuse_prescale <= '0;
+    end else if (reuse_tick) begin
+      reuse_prescale <= '0;
+    end else begin
+      reuse_prescale <= reuse_prescale + 4'd1;
+    end
+  end
+
+  // The last owed chunk is counted at its header, but the neighbor is still in that stream until
+  // the chunk's last flit. A chunk ends with end_valid or, when a header cuts it, with an abort
+  // on that header (index 0); a bad flit inside a chunk leaves it under way.
+  logic hdr_event;
+
+  assign hdr_event = hdr_accept | hdr_discard | hdr_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      tail_busy <= 1'b0;
+    end else if (hdr_event && !end_valid) begin
+      tail_busy <= 1'b1;
+    end else if (end_valid || (abort_valid && (end_index == '0))) begin
+      tail_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hdr_event) begin
+      tail_seg <= chk_seg;
     end
   end
 
@@ -641,8 +756,9 @@ module sre_window
     for (int i = 0; i < SLOTS; i++) begin
       free_count = free_count + 5'(slot_free[i]);
     end
+    // An errored entry holds no slot, its count is of chunks owed
     for (int s = 0; s < N; s++) begin
-      resv_total = resv_total + 9'(ent_resv[s]);
+      resv_total = resv_total + 9'(ent_err[s] ? 5'd0 : ent_resv[s]);
     end
   end
 
