@@ -17,6 +17,9 @@ const
   ERROR_DRAIN    : true;
   FAILING_GRANT  : true;
   RESET_QUIET    : true;
+  -- an errored entry waits for every chunk up to its eos, not only the eos
+  DRAIN_TO_LAST  : true;
+  DRAIN_CHECK    : true;
 
   -- faults injected, each at most once per run
   ALLOW_BAD_HEADER : true;
@@ -69,6 +72,7 @@ type
     granted    : Limit;
     eos_seen   : boolean;
     length     : ChunkCount;
+    arrived    : ChunkCount;
     local_done : boolean;
     pending    : boolean;
     passed     : boolean;
@@ -206,7 +210,6 @@ procedure fail_segment(n : Number);
 begin
   entry[n].state := Failed;
   undefine entry[n].merged;
-  undefine entry[n].length;
   failed[entry[n].segment] := true;
   for k : SlotIndex do
     if slot[k].state != Free & slot[k].number = n then
@@ -215,26 +218,34 @@ begin
   end;
 end;
 
+-- every chunk of an errored stream has arrived, or with the old rule its eos
+function drained(n : Number) : boolean;
+begin
+  return entry[n].eos_seen & (!DRAIN_TO_LAST | entry[n].arrived = entry[n].length);
+end;
+
 -- a chunk of a known segment dropped by the checks, or discarded because the segment failed
-procedure drop_chunk(n : Number; eos : boolean);
+procedure drop_chunk(n : Number; c : Chunk);
 var was_failed : boolean;
 begin
   was_failed := entry[n].state = Failed;
   if entry[n].state = Open then
     fail_segment(n);
   endif;
+  entry[n].arrived := entry[n].arrived + 1;
 
   -- The lane also counts the eos chunk, but cancels that grant when the eos arrives.
-  if eos then
+  if c.eos then
     entry[n].eos_seen := true;
+    entry[n].length := c.seq + 1;
     entry[n].pending := false;
-    if entry[n].passed then
-      clear_entry(n);
-    endif;
   elsif ERROR_DRAIN & !entry[n].eos_seen & (was_failed | FAILING_GRANT) then
     assert entry[n].granted < SEQ_MAX "credit beyond the longest stream";
     entry[n].granted := entry[n].granted + 1;
     entry[n].pending := true;
+  endif;
+  if entry[n].passed & drained(n) then
+    clear_entry(n);
   endif;
 end;
 
@@ -430,6 +441,18 @@ ruleset i : 0..CREDIT_DEPTH-2 do
   end;
 end;
 
+-- chunk link: the chunks of one segment may arrive in any order
+
+rule "chunk overtakes an older one of its segment"
+  link_count = LINK_DEPTH & link[0].segment = link[1].segment & link[0].epoch = link[1].epoch
+==>
+var c : Chunk;
+begin
+  c := link[0];
+  link[0] := link[1];
+  link[1] := c;
+end;
+
 -- this lane
 
 rule "local header opens segment"
@@ -446,6 +469,7 @@ begin
   entry[n].merged := 0;
   entry[n].granted := -1;
   entry[n].eos_seen := false;
+  entry[n].arrived := 0;
   entry[n].local_done := false;
   entry[n].pending := false;
   entry[n].passed := false;
@@ -532,10 +556,11 @@ begin
 
   elsif c.fault = BadHeader | (known & entry[n].state = Failed) then
     if known then
-      drop_chunk(n, c.eos);
+      drop_chunk(n, c);
     endif;
 
   elsif found then
+    entry[n].arrived := entry[n].arrived + 1;
     if c.empty then
       free_slot(target);
     else
@@ -560,10 +585,12 @@ begin
     endif;
 
   else
-    -- only a chunk of a segment already in error may arrive uncredited
+    -- only a chunk of a segment already in error may arrive uncredited, and its entry is
+    -- still there to discard it without a count
     assert failed[c.segment] "uncredited chunk";
+    assert known | !DRAIN_CHECK "late chunk of an errored stream counted";
     if known then
-      drop_chunk(n, c.eos);
+      drop_chunk(n, c);
     endif;
   endif;
 end;
@@ -612,7 +639,7 @@ var n : Number;
 begin
   n := order[0];
   assert outstanding(n) = 0 "segment closes holding slots";
-  if entry[n].state = Failed & ERROR_DRAIN & !entry[n].eos_seen then
+  if entry[n].state = Failed & ERROR_DRAIN & !drained(n) then
     entry[n].passed := true;
   else
     clear_entry(n);

@@ -18,11 +18,11 @@ credit_link_SET :=
 credit_link_EXPECT := pass
 
 credit_link_stop_MODEL := credit_link
-credit_link_stop_SET := ERROR_DRAIN=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_stop_SET := ERROR_DRAIN=false DRAIN_CHECK=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
 credit_link_stop_EXPECT := invariant "errored stream goes on" failed
 
 credit_link_nofailgrant_MODEL := credit_link
-credit_link_nofailgrant_SET := FAILING_GRANT=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_nofailgrant_SET := FAILING_GRANT=false DRAIN_CHECK=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
 credit_link_nofailgrant_EXPECT := invariant "errored stream goes on" failed
 
 credit_link_nogen_MODEL := credit_link
@@ -32,6 +32,10 @@ credit_link_nogen_EXPECT := invariant "no overrun" failed
 credit_link_noquiet_MODEL := credit_link
 credit_link_noquiet_SET := RESET_QUIET=false ALLOW_BAD_HEADER=false ALLOW_LINK_ERROR=false
 credit_link_noquiet_EXPECT := chunk from before the reset reaches the tracker
+
+credit_link_draineos_MODEL := credit_link
+credit_link_draineos_SET := DRAIN_TO_LAST=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_draineos_EXPECT := late chunk of an errored stream counted
 
 window_pipe_MODEL := window_pipe
 window_pipe_SET :=
@@ -49,7 +53,7 @@ window_pipe_onecycle_MODEL := window_pipe
 window_pipe_onecycle_SET := CREDIT_CYCLES=1
 window_pipe_onecycle_EXPECT := invariant "credit leaves within two cycles" failed
 
-MODEL_RUNS := credit_link credit_link_stop credit_link_nofailgrant credit_link_nogen credit_link_noquiet \
+MODEL_RUNS := credit_link credit_link_stop credit_link_nofailgrant credit_link_nogen credit_link_noquiet credit_link_draineos \
               window_pipe window_pipe_noheaderbypass window_pipe_nocreditbypass window_pipe_onecycle
 
 model_name  = $(firstword $(subst =, ,$(1)))
