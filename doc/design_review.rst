@@ -198,9 +198,11 @@ specification.
        segment put in error.
      - low
      - The interface specification bounds every stream to 4,095 chunks, and so a
-       segment's keys over the ring to 262,080.
-     - Not run: the bench's longest stream is far shorter, and no run reaches the limit.
-       Found by reading the tracker against the credit-link model.
+       segment's keys over the ring to 262,080. Even then the grants ran ahead of a
+       4,095-chunk stream to 4,095 and 0, and its last chunk was dropped: the tracker's
+       limit now stops at 4,095, so no grant names a sequence above 4,094.
+     - Lane unit test ``longest_stream`` (4,095 chunks at 16 credits, once with the last
+       chunk held back until the rest are merged).
    * - D5
      - In the top's egress, one register chose each port's lane for all 281 flit bits, and
        the mux gates it drove spread over the port's pins; the placed top missed the
@@ -208,3 +210,39 @@ specification.
      - medium
      - Each 36-bit slice of a port's flit mux has its own copy of the pick registers.
      - Top bench (all runs) for function; the top's layout runs for timing.
+   * - D6
+     - After ``rst_n`` or a flush the lane counted its quiet window from its own credit
+       output, and the top's west-edge register and repeater stage took up to four of
+       its cycles, so a legal late flit at the pins put a far lane in link error.
+     - medium
+     - The lane's window is 36 cycles at its ports, 32 at the pins of the far lanes.
+     - Top bench ``resets``: one stray flit per lane 20 to 32 cycles after the credit
+       reset, after ``rst_n`` and after a flush.
+   * - D7
+     - A reused segment number opened at once, and its only initial grant could reach
+       the neighbor inside the 24 cycles in which it ignores that number's grants; the
+       lane then waited forever.
+     - high
+     - A number is opened again only 25 cycles after its previous stream's ``eos``.
+     - Lane unit test ``reuse_grant``.
+   * - D8
+     - A BIST start taken with a local first header in the ingress register ran with the
+       segment open and wrote over the staged chunk.
+     - high
+     - The idle test sees the ingress register, and both links drop chunks from the
+       cycle in which the start is taken.
+     - Lane unit test ``bist_header``; top bench ``regport_bist`` (header 3 to 10 cycles
+       after ``reg_req``).
+   * - D9
+     - An errored segment whose ``eos`` chunk arrived first freed its entry while earlier
+       chunks were still coming: a late chunk was counted and the next use of the number
+       hung.
+     - high
+     - The entry waits for every chunk up to the ``eos``.
+     - Lane unit test ``early_eos``; the credit-link model with chunks that overtake.
+   * - D10
+     - The shift constraints timed chain 23's scan pins on ``clk``, so with the false hold
+       paths between the clocks their hold checks in shift were empty.
+     - medium
+     - Both pins on ``reg_clk`` in shift, as in function.
+     - ``make check-scan-timing`` (every scan pin has a hold path on its chain's clock).

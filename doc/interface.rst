@@ -64,9 +64,8 @@ first flit. Keys rise strictly within a stream, across chunk boundaries too. Eve
 sends exactly one stream per segment. An empty stream is one flit with ``sop``, ``eop`` and
 ``eos`` set and ``pairs`` = 0. Pairs beyond ``pairs`` carry no meaning and are not checked.
 
-A stream is at most 4,095 chunks (``seq`` 0 to 4,094). The lane keeps the limit of its
-grants one above the highest sequence granted, in the 12 bits of ``seq``, so a grant of
-4,095 would wrap to 0. Each hop's stream holds the union of the keys that have reached
+A stream is at most 4,095 chunks (``seq`` 0 to 4,094), and no grant names a sequence
+above 4,094, so a stream of 4,095 chunks merges whole. Each hop's stream holds the union of the keys that have reached
 it, so software must keep the keys of a segment, over the whole ring, within 262,080
 (4,095 chunks of 64 pairs).
 
@@ -273,7 +272,8 @@ grant for the other generation. It also ignores every grant for a segment number
 24 cycles after it sends the ``eos`` of a stream of that number, because grants that the
 lane sent before it saw that ``eos`` may still be on their way. This matters when the
 number's next stream on the link has the same generation, which happens when a use of
-the number in between was a first-hop segment at this lane. The 24 cycles cover the
+the number in between was a first-hop segment at this lane. A credit reset ends every
+such window, since it cancels every grant sent before it. The 24 cycles cover the
 engine's own credit path (six cycles), the ``eos`` flit's trip to the tracker and up to
 eight cycles of link delay each way. The neighbor sends a chunk of segment ``s`` with
 sequence ``q`` only while its limit for ``s`` is at least ``q``.
@@ -325,7 +325,10 @@ A segment opens when its first local header (``seq`` = 0) reaches the lane, and 
 when both streams' last flits have been merged. At most 16 segments are open. A local
 first header for a 17th segment, or for a segment number whose previous use is still
 open, waits at the lane (the local link then stalls through its credits) until a segment
-closes. A local first header that has ``first_hop`` set opens a segment with no neighbor
+closes. A header for a number whose previous use had a neighbor stream also waits until
+25 cycles after that stream's ``eos`` flit was taken at the lane's ports, and the segment
+opens 25 to 35 cycles after it. Its grants therefore reach the neighbor after the
+neighbor's 24 cycles of Credit messages, at any link delay. A local first header that has ``first_hop`` set opens a segment with no neighbor
 stream: the lane grants nothing for it and merges the local stream alone.
 
 Credits and slots
@@ -369,9 +372,12 @@ If the segment is open with that generation, it enters the error state. The lane
 frees its unfilled slots (the merge discards the filled ones), discards on arrival every
 later chunk of it without using a slot, grants one chunk further for each dropped or
 discarded chunk so that the neighbor can always finish its stream, and keeps the
-segment's entry until the neighbor stream's ``eos`` has arrived, in a kept or a dropped
-chunk. A chunk whose segment is not open, or is open with the other generation, changes
-no segment. Chunks that an errored segment discards on arrival are not counted. The
+segment's entry until the neighbor stream's ``eos`` and every chunk of the stream below
+it have arrived, each to its last flit, whether kept, dropped or discarded. An errored
+segment whose neighbor stream never ends holds its entry until a flush. A chunk whose
+segment is not open, or is open with the other generation, changes no segment. Chunks
+that an errored segment discards on arrival are not counted, those that arrive after an
+early ``eos`` included. The
 merge discards what is left of the segment's two streams, and the lane closes it
 downstream: if a result chunk of the segment is under
 way it ends with a flit with ``eop``, ``eos``, ``err`` and ``pairs`` = 0, otherwise the

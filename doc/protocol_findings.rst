@@ -20,7 +20,11 @@ up to three chunks.
 1. A segment opens when its first local header reaches the tracker, and only
    then does the lane grant credits for it. If the local header names a
    segment number whose previous generation is still open, local ingress
-   holds it until that segment closes.
+   holds it until that segment closes. A later use of a number also waits
+   until 25 cycles after the ``eos`` of the previous use's neighbor stream
+   arrived, so that none of its grants reaches the upstream lane inside that
+   lane's 24-cycle window after the ``eos`` (below). The models leave this wait
+   out; the lane's unit test ``reuse_grant`` covers it.
 2. Each grant reserves one free slot for one sequence and sends one credit
    message with the new highest sequence. A segment holds at most its
    configured number of credits (reserved or filled slots) at a time.
@@ -63,11 +67,17 @@ is open, the segment enters the error state:
    and the stream's ``eos`` cancels a grant that has not left yet.
 4. When the segment is the merge's oldest, the merge discards what is left of
    both streams and the packer sends it downstream with ``err`` set.
-5. The tracker entry stays until the stream's ``eos`` is seen, also when it
-   comes on the last flit of a dropped chunk, so that every chunk of the
-   stream is still counted. The lane reads ``eos`` and ``eop`` of a dropped
-   chunk's flits for this purpose. A later use of the segment number waits at
-   the local link until the entry is free.
+5. The tracker entry stays until the stream's ``eos`` is seen and every chunk
+   below it has arrived to its last flit, kept, dropped or discarded, also
+   when the ``eos`` comes on a dropped chunk or ahead of earlier chunks, so
+   that every chunk of the stream is still taken by its own entry and a late
+   one is discarded without a count. The lane reads ``eos`` and ``eop`` of a
+   dropped chunk's flits for this purpose, and keeps the number of chunks that
+   it has granted and not yet seen. A later use of the segment number waits at
+   the local link until the entry is free. ``credit_link.m`` lets a chunk
+   overtake an older one of its own segment and checks this (assertion "late
+   chunk of an errored stream counted"); the run ``credit_link_draineos``,
+   which frees the entry at the ``eos``, fails it.
 
 For example, with two credits a segment of five chunks has sequences 0 and 1
 granted, chunk 0 is merged and sequence 2 granted for its slot, and chunk 1
@@ -206,19 +216,25 @@ only.
    =========================  =====================================  =========  =======
    run                        rule                                   states     seconds
    =========================  =====================================  =========  =======
-   credit_link                per-chunk grants, entry kept to eos    3,209,074  122.1
+   credit_link                per-chunk grants, entry kept to eos    4,140,464  141.7
+                              and every earlier chunk
    credit_link_nofailgrant    no grant for the chunk that failed     277        0.0
+   credit_link_draineos       entry freed at the eos                 14,633     0.7
    window_pipe                per-chunk grants in the credit unit    42,464     9.1
    =========================  =====================================  =========  =======
 
-   The two passing runs found no error, and ``credit_link_nofailgrant`` gives
-   case F below. The times are for two threads. We read the tracker and the
+   The two passing runs found no error, ``credit_link_nofailgrant`` gives
+   case F below and ``credit_link_draineos`` the late chunk of item 5 in
+   Errors. The times are for two threads, but those of ``credit_link`` and
+   ``credit_link_draineos``, which come from the run with chunks that
+   overtake, for four (Protocol models). We read the tracker and the
    credit unit against the model and found them to agree. The tracker counts
    a dropped or discarded chunk only while its entry is open in the chunk's
    generation and before the stream's ``eos``. A header that cuts a kept
    chunk of the same segment counts twice in one cycle, once for each chunk.
    The stream's ``eos`` clears a pending grant, and the entry is freed once
-   the ``eos`` has arrived and the merge has closed the segment. The RTL also
+   the ``eos`` and every earlier chunk have arrived and the merge has closed
+   the segment. The RTL also
    counts the chunk that carries ``eos``, and clears that grant when the
    ``eos`` flit arrives.
 2. Chunks of one segment are accepted in any order within the granted window,
