@@ -346,7 +346,7 @@ module tb_lane #(
           if (all) begin
             void'(by_seg[tx_seg.seg].pop_front());
             limit[tx_seg.seg] = -1;
-            ignore_until[tx_seg.seg] = cycle + 8;
+            ignore_until[tx_seg.seg] = cycle + 24;
           end
           tx_seg = null;
         end

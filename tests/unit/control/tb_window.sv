@@ -374,9 +374,6 @@ module tb_window;
     end else if (tx_stream.fault[tx_seq] == TRUNCATED || tx_stream.fault[tx_seq] == DUPLICATE) begin
       force_stream = tx_stream;
     end
-    if (tx_stream.expect_err && tx_stream.sent[tx_stream.nchunks - 1]) begin
-      late_allow++;
-    end
     tx_stream.sent[tx_seq] = 1'b1;
   endtask
 
