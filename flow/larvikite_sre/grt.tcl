@@ -91,10 +91,19 @@ detailed_placement
 set overflow [route_overflow -end_incremental]
 puts "global route after repair: overflow $overflow tracks"
 
-# Each incremental round without edits reroutes the nets around what still overflows
+# Each incremental round without edits reroutes the nets around what still overflows.
+# Where a round gains nothing, the same gcell edges stay full, since their own cells' pins
+# fill them (R6: 3, 3 then 1, 1 tracks; R7's first run 4, 4 at the east port registers), so
+# the next round spreads those cells first, one site wider at each spread.
+set previous [expr {$overflow + 1}]
+set pad 2
 for {set round 1} {$overflow && $round <= $route_rounds} {incr round} {
     global_route -start_incremental
-    if {$round == $route_rounds} { spread_congested_cells $congestion 2 }
+    if {$round == $route_rounds || $overflow >= $previous} {
+        spread_congested_cells $congestion $pad
+        set pad [expr {min($pad + 1, 4)}]
+    }
+    set previous $overflow
     set overflow [route_overflow -end_incremental -congestion_iterations 100]
     puts "global route, round $round: overflow $overflow tracks"
 }

@@ -128,12 +128,13 @@ proc depth_for {members extent {density ""}} {
     return [expr {max($least_depth, int(ceil([cell_area $members] / $density / $extent)))}]
 }
 
-# A strip along one of the band's long edges, between low and high in x; where it would
-# overlap a strip already made, it moves further into the band.
-proc make_strip {name members low high edge {density ""}} {
+# A strip along one of the band's long edges, between low and high in x and setback (in
+# database units) from the edge; where it would overlap a strip already made, it moves
+# further into the band.
+proc make_strip {name members low high edge {density ""} {setback 0}} {
     global region_boxes band_low band_high
     set depth [depth_for $members [expr {$high - $low}] $density]
-    set y [expr {$edge eq "south" ? $band_low : $band_high - $depth}]
+    set y [expr {$edge eq "south" ? $band_low + $setback : $band_high - $depth - $setback}]
     foreach other $region_boxes {
         lassign $other other_name oxl oyl oxh oyh
         if {$low < $oxh && $oxl < $high && $y < $oyh && $oyl < $y + $depth} {
@@ -183,7 +184,9 @@ foreach lane [lane_instances] {
 # keep the band's edge beside their pins and the repeater moves into the band. Halfway to
 # the east edge a strip faces the result pins of the next lane, whose wires come down and
 # turn east there, so the strips are sparse: the lane's result bus enters through a taller
-# west face, and the next lane's wires pass between the cells.
+# west face, and the next lane's wires pass between the cells. They also stand back from
+# the band's edge: against it, lane 5's strip took lane 6's result wires where they turn
+# east, and the strip's west face overflowed at global route by 3 tracks.
 foreach lane [lane_instances] {
     regexp {([0-9]+)$} [$lane getName] -> index
     set south [expr {$index in $south_row}]
@@ -191,7 +194,7 @@ foreach lane [lane_instances] {
         lassign [lane_span $lane out_*] low high
         set shift [expr {([$core xMax] - ($low + $high) / 2) / 2}]
         make_strip egress_far_$index $members [expr {$low + $shift}] [expr {$high + $shift}] [expr {$south ? "south" : "north"}] \
-            $repeater_density
+            $repeater_density [expr {round($repeater_setback * $dbu)}]
     }
 }
 

@@ -32,6 +32,7 @@ set east_density 0.30
 # The egress repeater strips stand where the next lane's result wires come down.
 set local_density 0.22
 set repeater_density 0.13
+set repeater_setback 16.0
 set least_region_depth 8.0
 set middle_region_side 40.0
 # Port boxes at the east edge share this part of the span of all egress pins
@@ -60,7 +61,7 @@ set congestion_adjustment 0.25
 # Global routing keeps 12% of each layer for detailed routing, where the lane keeps 15%. At
 # 15% the strip ends and the port column stayed a few tracks over after repair.
 set route_adjustment 0.12
-set route_rounds 5
+set route_rounds 9
 # M6 keeps less: the router counts the band's M6 supply straps as blockage already, and
 # the last track of overflow sat on M6 at the port column's west face
 set route_adjustment_m6 0.08
