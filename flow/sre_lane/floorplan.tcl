@@ -39,14 +39,23 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set tap_area [expr {($height / $row_height) * ($width / $tap_pitch + 2) * 0.108 * $row_height}]
     set core_area [expr {($cell_area + $sram_area + $tap_area) / $utilization}]
 }
+set rows [expr {int(ceil($height / $row_height / 2.0)) * 2}]
+set sites [expr {int(ceil($width / $site_width))}]
+puts [format "floorplan: %.3f x %.3f um at %.0f%% for cells %.0f um2, SRAMs %.0f um2" \
+    [expr {$sites * $site_width}] [expr {$rows * $row_height}] [expr {100 * $utilization}] $cell_area $sram_area]
+
+# The outline stays frozen, so later RTL changes move the utilization instead. LANE_SIZE
+# on the command line may name another outline for a trial.
+lassign $lane_outline width height
 if {[info exists ::env(LANE_SIZE)]} {
     lassign $::env(LANE_SIZE) width height
 }
-set rows [expr {int(ceil($height / $row_height / 2.0)) * 2}]
-set sites [expr {int(ceil($width / $site_width))}]
+set rows [expr {int(round($height / $row_height))}]
+set sites [expr {int(round($width / $site_width))}]
 set height [expr {$rows * $row_height}]
 set width [expr {$sites * $site_width}]
-puts [format "floorplan: %.3f x %.3f um, cells %.0f um2, SRAMs %.0f um2" $width $height $cell_area $sram_area]
+puts [format "floorplan: outline %.3f x %.3f um, cells, taps and SRAMs at %.1f%% of it" $width $height \
+    [expr {100 * ($cell_area + $sram_area + $tap_area) / ($width * $height)}]]
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list 0 $row_height $width [expr {$height - $row_height}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

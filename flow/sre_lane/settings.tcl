@@ -3,6 +3,8 @@
 # Floorplan
 set utilization 0.53
 set aspect 0.5
+# Outline frozen at RTL freeze (the plan, section RTL freeze); the top's die follows from it
+set lane_outline {234.576 117.720}
 set tap_pitch 25.0
 set sram_master fakeram7_64x256
 set sram_count 6
