@@ -343,8 +343,11 @@ module larvikite_sre_tb;
   endtask
 
   task automatic set_credits(int l, int value);
-    reg_write(lane_reg(l, LREG_CONFIG), 32'(value));
+    env.credits_before[l] = env.credits_config[l];
+    env.credits_settle[l] = 64'h7FFF_FFFF_FFFF_FFFF;
     env.credits_config[l] = value;
+    reg_write(lane_reg(l, LREG_CONFIG), 32'(value));
+    env.credits_settle[l] = env.cycle + 16;
   endtask
 
   task automatic set_next_hop(logic [23:0] map);
@@ -1715,7 +1718,6 @@ module larvikite_sre_tb;
   // the chunk has arrived.
   task automatic test_hop_error();
     sre_tb_segment alone;
-    sre_tb_segment cut;
     flit_t chunk;
     env.grant_mode[env.port_of_lane[0]] = GRANT_LOW;
     alone = env.new_segment(0, KIND_FIRST_HOP, 600, 0, 0, -1, 3);
@@ -1735,26 +1737,45 @@ module larvikite_sre_tb;
       env.fail("lane 0: first-hop segment that took a neighbor chunk closed without err");
     check_counters(0, 1, 1, 0, 0);
 
-    // A header that cuts a kept chunk of its own segment: the cut chunk is dropped and the
-    // header's chunk discarded, so the segment is granted one chunk further for each, up to
-    // seq 3 (Neighbor link and window tracker rules, section Where the RTL differs from the
-    // models). The neighbor holds chunk 2 until then, so nothing else moves the grant.
-    set_credits(0, 2);
-    env.reorder_pct[0] = 0;
-    cut = env.new_segment(0, KIND_OVERLAP, 300, 5 * 64, 40, -1, 5);
+    // A header that cuts a kept chunk of its own segment, on every lane
+    fork
+      cut_by_header(0);
+      cut_by_header(1);
+      cut_by_header(2);
+      cut_by_header(3);
+      cut_by_header(4);
+      cut_by_header(5);
+      cut_by_header(6);
+      cut_by_header(7);
+    join
+    drain(20000, "chunk cut by the next header");
+    for (int l = 0; l < LANES; l++)
+      check_counters(l, 1 + (l == 0), 1 + (l == 0), 0, 0);
+  endtask
+
+  // The cut chunk is dropped and the header's chunk discarded, both in one cycle, so the segment
+  // is granted one chunk further for each, up to seq 3 (Neighbor link and window tracker rules,
+  // section Where the RTL differs from the models). The neighbor holds chunk 2 until then, so
+  // nothing else moves the grant.
+  task automatic cut_by_header(int l);
+    sre_tb_segment cut;
+    set_credits(l, 2);
+    env.reorder_pct[l] = 0;
+    cut = env.new_segment(l, KIND_OVERLAP, 300, 5 * 64, 40, -1, 5);
     cut.short_chunk = 0;
     cut.short_length = 2;
     cut.neighbor_cap = 2;
     env.add_segment(cut);
-    env.add_segment(env.new_segment(0, KIND_OVERLAP, 100, 100, 40));
+    env.add_segment(env.new_segment(l, KIND_OVERLAP, 100, 100, 40));
     for (int i = 0; i < 3000 && cut.limit_seen < 3; i++)
       cycles(1);
+    cycles(20);
     expect_limit(cut, 3, "segment whose chunk 0 was cut by the header of chunk 1");
     cut.neighbor_cap = -1;
-    drain(20000, "chunk cut by the next header");
+    for (int i = 0; i < 20000 && !cut.done; i++)
+      cycles(1);
     if (!cut.closed_err)
-      env.fail("lane 0: segment with a chunk cut by the next header closed without err");
-    check_counters(0, 2, 2, 0, 0);
+      env.fail($sformatf("lane %0d: segment with a chunk cut by the next header closed without err", l));
   endtask
 
   // Every segment number errors by an aborted chunk, then by a bad header, with one credit, so
@@ -1994,6 +2015,119 @@ module larvikite_sre_tb;
     // The run list has room for no more runs, so the late chunk comes last here
     step("late chunk of an errored segment");
     test_late_chunk();
+
+    step("CONFIG.credits written under an open segment");
+    fork
+      control_credit_change(0);
+      control_credit_change(1);
+      control_credit_change(2);
+      control_credit_change(3);
+      control_credit_change(4);
+      control_credit_change(5);
+      control_credit_change(6);
+      control_credit_change(7);
+    join
+    drain(30000, "credit change");
+
+    step("eos ahead of two chunks, then the number's next use");
+    fork
+      control_early_eos(0);
+      control_early_eos(1);
+      control_early_eos(2);
+      control_early_eos(3);
+      control_early_eos(4);
+      control_early_eos(5);
+      control_early_eos(6);
+      control_early_eos(7);
+    join
+    drain(30000, "early eos");
+  endtask
+
+  // A segment that holds eight grants while the neighbor waits gets none when the credits fall
+  // to two, although eight slots are free, and its stream then runs with two. A segment held at
+  // two grants is granted up to six at once when the credits rise to six.
+  task automatic control_credit_change(int l);
+    sre_tb_segment seg;
+    env.cut_chunks[l] = 1'b0;
+    env.reorder_pct[l] = 30;
+    set_credits(l, 8);
+    seg = env.new_segment(l, KIND_OVERLAP, 24, 12 * 64, 40, -1, 9);
+    seg.hold_neighbor = 1'b1;
+    env.add_segment(seg);
+    settle_segment(seg, 60);
+    expect_limit(seg, 7, "segment opened with eight credits");
+    set_credits(l, 2);
+    cycles(60);
+    expect_limit(seg, 7, "segment holding eight grants after the credits fell to two");
+    seg.hold_neighbor = 1'b0;
+    for (int i = 0; i < 20000 && env.out_queue[l].size() > 0; i++)
+      cycles(1);
+
+    seg = env.new_segment(l, KIND_OVERLAP, 24, 10 * 64, 40, -1, 10);
+    seg.hold_neighbor = 1'b1;
+    env.add_segment(seg);
+    settle_segment(seg, 60);
+    expect_limit(seg, 1, "segment opened with two credits");
+    set_credits(l, 6);
+    cycles(60);
+    expect_limit(seg, 5, "segment holding two grants after the credits rose to six");
+    seg.hold_neighbor = 1'b0;
+    for (int i = 0; i < 20000 && env.out_queue[l].size() > 0; i++)
+      cycles(1);
+    set_credits(l, 4);
+  endtask
+
+  // Segment A sends its chunk 2 with eos first, then chunk 0 with a bad header, which fails A and
+  // is the only drop, and chunk 1 150 cycles later. A keeps its entry until chunk 1 has arrived,
+  // which then goes without a count (Lane operation, Errors). The next use of A's number, whose
+  // local header is at the lane long before, completes. Every segment number takes its turn.
+  task automatic control_early_eos(int l);
+    sre_tb_segment first;
+    sre_tb_segment second;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    env.cut_chunks[l] = 1'b0;
+    env.reuse_wait[l] = 1'b0;
+    reg_read(lane_reg(l, LREG_NBR_DROPS), drops_before);
+    for (int n = 0; n < SEGMENTS; n++) begin
+      first = env.new_segment(l, KIND_OVERLAP, 30, 2 * 64 + 40, 40, -1, n);
+      first.bad_chunk = 0;
+      first.lead_chunk = 2;
+      env.add_segment(first);
+      second = env.new_segment(l, KIND_OVERLAP, 30, 60, 40, -1, n);
+      env.add_segment(second);
+      for (int i = 0; i < 3000 && first.eos_cycle < 0; i++)
+        cycles(1);
+      first.lead_chunk = 0;
+      for (int i = 0; i < 3000 && !first.chunk_sent[0]; i++)
+        cycles(1);
+      first.lead_chunk = first.chunk_start.size();
+      cycles(150);
+      first.lead_chunk = 1;
+      for (int i = 0; i < 3000 && !first.neighbor_done; i++)
+        cycles(1);
+      first.lead_chunk = -1;
+      for (int i = 0; i < 3000 && env.out_queue[l].size() > 0; i++)
+        cycles(1);
+      if (first.chunk_start.size() != 3 || !first.closed_err)
+        env.fail($sformatf("lane %0d number %0d: segment with an early eos and a bad chunk 0 closed without err", l,
+                           n));
+      for (int i = 0; i < 4; i++) begin
+        reg_read(lane_reg(l, LREG_NBR_DROPS), drops_after);
+        if (drops_after == drops_before + 1)
+          break;
+      end
+      if (drops_after != drops_before + 1)
+        env.fail($sformatf("lane %0d number %0d: NBR_DROPS rose from %0d to %0d, expected one drop for the bad chunk 0",
+                           l, n, drops_before, drops_after));
+      if (!second.done)
+        env.fail($sformatf("lane %0d number %0d: the next use after an early eos did not complete", l, n));
+      if (drops_after != drops_before + 1 || !second.done)
+        break;
+      drops_before = drops_after;
+    end
+    env.reuse_wait[l] = 1'b1;
+    env.add_segment(env.new_segment(l, KIND_OVERLAP, 30, 30, 40));
   endtask
 
   // A chunk of an errored segment that arrives after the segment's eos chunk, inside its grant,

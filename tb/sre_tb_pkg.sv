@@ -64,7 +64,6 @@ package sre_tb_pkg;
     int neighbor_cap = -1;
     int lead_chunk = -1;
     bit gap_check = 1'b0;
-    int credits = 4;
 
     // progress at the pins
     int local_position = 0;
@@ -115,6 +114,8 @@ package sre_tb_pkg;
     int next_number[LANES];
     bit next_gen[LANES][SEGMENTS];
     int credits_config[LANES];
+    int credits_before[LANES];
+    longint credits_settle[LANES];
 
     // neighbor link
     sre_ref_credit credit[LANES];
@@ -183,6 +184,8 @@ package sre_tb_pkg;
         next_index[l] = 0;
         next_number[l] = 0;
         credits_config[l] = 4;
+        credits_before[l] = 4;
+        credits_settle[l] = -1;
         port_of_lane[l] = l;
         next_hop_window[l] = 16;
         next_hop_delay[l] = 2;
@@ -370,7 +373,6 @@ package sre_tb_pkg;
       int l;
       byte weight[$];
       l = seg.lane;
-      seg.credits = credits_config[l];
       sre_ref_stream::pack(seg.local_pairs, seg.number, seg.gen, seg.first_hop, local_err, seg.local_flits,
                            noise ? rng : null, cut_chunks[l] ? rng : null, cut_max[l], cut_min[l]);
       if (!seg.first_hop) begin
@@ -670,9 +672,9 @@ package sre_tb_pkg;
           seg.limit_seen = seq;
         // An errored segment grants one chunk further per chunk that it drops or discards, so
         // the bound of a healthy one holds for it too
-        if (seq > seg.chunks_taken + effective_credits(seg.credits) - 1)
+        if (seq + 1 > seg.chunks_taken + credit_bound(l))
           fail($sformatf("lane %0d: grant up to seq %0d of segment %0d with %0d chunks taken and %0d credits",
-                         l, seq, number, seg.chunks_taken, effective_credits(seg.credits)));
+                         l, seq, number, seg.chunks_taken, credit_bound(l)));
       end
 
       // every outstanding grant of a healthy segment holds a slot
@@ -686,6 +688,16 @@ package sre_tb_pkg;
       if (outstanding > SLOTS)
         fail($sformatf("lane %0d: %0d chunks granted ahead, more than the slots", l, outstanding));
       credit[l].grant(number, gen, seq, cycle);
+    endfunction
+
+    // Chunks a segment may be granted ahead. A write of CONFIG applies at once, but grants
+    // chosen before the lane took it may still leave for a few cycles after its acknowledge.
+    function int credit_bound(int l);
+      int bound;
+      bound = effective_credits(credits_config[l]);
+      if (cycle <= credits_settle[l] && effective_credits(credits_before[l]) > bound)
+        bound = effective_credits(credits_before[l]);
+      return bound;
     endfunction
 
     function int effective_credits(int value);
