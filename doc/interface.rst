@@ -335,7 +335,8 @@ Credits and slots
 -----------------
 
 The reorder window has 16 chunk slots. When a segment opens, the lane grants its
-neighbor up to ``CONFIG.credits`` chunks ahead, each backed by a free slot. Every chunk
+neighbor up to ``CONFIG.credits`` chunks ahead of the next one to merge, each backed by a
+free slot. Every chunk
 needs a credit, the single flit of an empty stream included (it is sequence 0); that
 flit fills no slot and its reservation returns to the pool when it arrives. Each time a
 slot of the segment is read out by the merge for the last time, the slot is freed and
@@ -401,7 +402,8 @@ later chunk of that local stream is dropped and counted in ``LOC_DROPS``. A loca
 without ``sop`` outside a chunk is dropped and counted.
 
 A chunk cut by a flit with ``sop`` before its ``eop`` is dropped and counted, and its
-segment enters the error state. On the local link the chunk that cuts it is dropped and
+segment enters the error state, except a chunk that an errored segment discards, which is
+not counted. On the local link the chunk that cuts it is dropped and
 counted too. On the neighbor link that chunk is checked like any other.
 
 Flush
