@@ -239,5 +239,8 @@ Estimated, not run, or open
 - DRC checks a draw of the top's 10 um windows (961 of 4,802 in the whole sign-off run); the
   others are unchecked.
 - The clock arrival and power tables above use the flow's extraction, not the sign-off's.
-- In function, the lane clock gates take ``scan_en``, not ``test_mode``, on their test pin,
-  so in scan capture a stopped lane stays stopped.
+- The clock arrival, supply and scan chain tables come from R6 and L13, the layouts before
+  the lane repairs; they have not been measured again on R8 and L15, whose top is not
+  signed off.
+- The lane clock gates take ``scan_en`` on their test pin, as the interface specification
+  states, so in scan capture a stopped lane stays stopped.

@@ -156,6 +156,26 @@ sre_lane
      - 0
      - 38,059 placed (29,192 synthesis); 234.576 x 117.72 um, no shape past the outline
      - whole sign-off on commit 761136e: SIGNOFF PASS ("Lane outline and the rebuild of both levels")
+   * - L14
+     - lane repairs (quiet window, reuse wait, grant ceiling, BIST start, errored entries); outline sized from the cells (commit 73b206f)
+     - sign-off
+     - +27.0
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 39,175 placed (30,474 synthesis); 235.71 x 118.26 um
+     - lane SIGNOFF FAIL on its outline goal (27,875 um2) and the record ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
+   * - L15
+     - as L14, outline frozen at 234.576 x 117.72 um (commit 4e089ad)
+     - sign-off
+     - +35.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 37,923 placed (30,474 synthesis); 234.576 x 117.72 um
+     - ``signoff run --record`` on the build of 4e089ad: SIGNOFF PASS, setup +41.5 ps, hold +11.3 ps ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
 
 larvikite_sre
 =============
@@ -426,3 +446,43 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0 in 2,555 of 4,802 top windows and 150 of 288 lane windows over several draws
      - 115,782; 55,498 synthesis
      - lane SIGNOFF PASS with --release on 2026-12-25; the top's release run not yet run ("Release 1.0: the release run on d2fb91f")
+   * - R7
+     - rebuilt on L14; repeater strips 16 um back from the band's edge; stalled global route rounds spread (commit 73b206f)
+     - routed
+     - +12.9 (flow)
+     - 0
+     - +4.9 (FF, flow)
+     - 17 after repair, 0 after eight rounds
+     - 0
+     - 116,502; 55,351 synthesis
+     - die grew with the lane to 982.888 x 491.444 um; not kept ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
+   * - R8
+     - rebuilt on L15 (commit 4e089ad)
+     - routed; sign-off slack check
+     - -1.2 (sign-off, scan_in[6]); +8.4 (flow)
+     - -0.0012
+     - +12.4 (FF, sign-off)
+     - 0
+     - 0
+     - 118,219; 55,315 synthesis
+     - the miss stands in signoff/pending; the top's whole sign-off not run ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
+   * - R9
+     - as R8, setup repair at global route with a 17 ps guard on the test pins
+     - routed
+     - +4.9 (flow, scan_out[2])
+     - 0
+     - +9.8 (FF, flow)
+     - 0
+     - 0
+     - -
+     - not kept ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
+   * - R10
+     - as R8, the guard on the test inputs alone
+     - routed
+     - +1.6 (flow, scan_out[6])
+     - 0
+     - +0.6 (FF, flow)
+     - 0
+     - 0
+     - -
+     - not kept ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")

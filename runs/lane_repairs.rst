@@ -169,3 +169,52 @@ power and IR checks stopped before their end by a rebuild): clock gating, SLVT s
 shift through every chain (0 of 6,144 bits wrong at the top, 0 of 1,024 in the lane), the
 scan pin timing check (48 of 48 and 8 of 8 in both modes), the four-state reset check,
 SRAM enables in netlist simulation and the lane outline (0 shapes past it) passed.
+
+The lane's whole sign-off
+-------------------------
+
+``signoff run signoff/sre_lane.toml --out build/signoff/sre_lane -j 10 --record`` on the
+build of 4e089ad (L15) with the RTL and bench of 554c045, on 2026-12-26 from 01:07 to 01:40
+UTC (32 min 28 s, beside the top's rebuild)::
+
+    PASS  slack        36 of 36 items passed, 325 s
+    PASS  lvs          7 of 7 items passed, 381 s
+    PASS  routing      6 of 6 items passed, 789 s
+    PASS  bench        15 of 15 items passed, 1041 s
+    PASS  rtl          7 of 7 items passed, 1373 s
+    PASS  sdc          20 of 20 items passed, 1488 s
+    PASS  drc          3 of 3 items passed, 1673 s
+    PASS  mutants      2 of 2 items passed, 1879 s
+    PASS  ir           2 of 2 items passed, 1936 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sre_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +41.5 ps (SS), hold +11.3 ps (FF), clock skew 22.6 ps, port registers
+within 11.8 ps, IR drop 0.258%, 43.42 mW, 30,468 cells from synthesis and 37,923 placed,
+lines 99.8% and branches 98.1%. The first run on L14 (same RTL, bench of 6fec8d2) had
+failed its outline goal and the record, and passed every other check.
+
+Mutants. The lane's survivors are 5, 18, 25 and 29 of the whole draw and 95, 103 and 108
+of the control draw (26 of 30 and 17 of 20 caught). 5, 18, 25, 29 and 95 are the earlier
+survivors 5, 18, 24, 28 and 94 under new numbers, with the reasons of "Bench mutants and
+coverage". 103 and 108 hold parts of the entry release term ``ent_passed & (ent_eos |
+ent_first)`` at 1. As we read the RTL, the release also needs the merge to have closed the
+segment, which a good segment reaches only after its stream has passed, and an errored
+entry only once ``settled`` holds, which needs its ``eos``; so both look equivalent. This
+was not proved.
+
+The top's function checks with mutants (``--only lock,design,bench,coverage,mutants``)
+first failed on the repaired RTL: 13 of 20 control mutants caught (65%, at least 70%).
+Three of the survivors sat in the repaired logic: a grant scan that grants past
+``CONFIG.credits`` (96), the two grants of an errored segment in one cycle (98) and the
+errored entry's release (109). The bench now checks at every grant that a segment is not
+granted past the chunks its neighbor has sent plus the credits in force, writes
+``CONFIG`` under open segments, cuts a kept chunk with its own segment's header on every
+lane and runs the early ``eos`` case on every lane and number. On 485338f the top catches
+27 of 30 and 16 of 20; its survivors are 4, 20, 28, 101, 102, 106 and 108, each reachable
+only through throughput, power or lane clock behaviour that the bench does not bound, or,
+for 28 and 102, by no sequence that the specification allows, as far as we found.
+
+Not run on L15 and R8: the top's whole sign-off, the own checks of power, IR map, clock
+figures and flat timing, the hand-off set and its check, and further DRC draws.

@@ -29,7 +29,7 @@ sre_lane,bench_idle_status_reads_with_lane_running,0
 sre_lane,bench_lane0_egress_flits_per_cycle,0.4263
 sre_lane,bench_lane0_unmatched_egress_flits_per_cycle,0.5009
 sre_lane,bench_lane3_open_segments,8
-sre_lane,bench_lane_pairs_per_cycle,1.9983
+sre_lane,bench_lane_pairs_per_cycle,1.998
 sre_lane,bench_merge_width,2
 sre_lane,bench_neighbor_stall_cycles,0
 sre_lane,bench_sop_blocked_cycles,0
@@ -37,15 +37,15 @@ sre_lane,bench_stop_after_reset_cycles,95
 sre_lane,bench_tail_gap_max_cycles,3
 sre_lane,bench_window_end_ns,12467.8
 sre_lane,bench_window_start_ns,1799.78
-sre_lane,cell_area_um2,6021.19
+sre_lane,cell_area_um2,6000.89
 sre_lane,core_area_um2,27487.6
 sre_lane,die_area_um2,27614.3
 sre_lane,excepted_endpoints,0
 sre_lane,exceptions,4
-sre_lane,hold_slack_ns,0.01155
+sre_lane,hold_slack_ns,0.011313
 sre_lane,period_ns,0.889
-sre_lane,power_mw,43.9867
-sre_lane,setup_slack_ns,0.036911
-sre_lane,synth_cells,29186
-sre_lane,timed_endpoints,36316
-sre_lane,wire_length_um,403453
+sre_lane,power_mw,43.4195
+sre_lane,setup_slack_ns,0.041477
+sre_lane,synth_cells,30468
+sre_lane,timed_endpoints,36482
+sre_lane,wire_length_um,421579
