@@ -22,17 +22,22 @@ foreach corner $corners {
 read_sdc_strict $::env(SDC_FUNC)
 report_corners 5_2_route_extracted
 
-# Repair and route again where setup misses or hold has less than its margin left
+# Repair and route again where setup or hold has less than its margin left. The setup
+# margin stands for the sign-off's extraction, which reads long nets slower than this one
+# (R8: scan_in[6] into lane 3 at +8.4 ps here and -1.2 ps there, every cell on it SLVT, so
+# the ECO's threshold swaps could not mend it).
+set routed_setup_margin 12
+set setup_limit [expr {$routed_setup_margin * 1e-12}]
 set hold_limit [expr {$hold_margin * 1e-12}]
 set missed 0
 foreach scene [sta::scenes] {
-    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < $hold_limit} { set missed 1 }
+    if {[sta::worst_slack_scene $scene max] < $setup_limit || [sta::worst_slack_scene $scene min] < $hold_limit} { set missed 1 }
 }
 # Setup and hold are repaired in function first. With the scan enable free, its tree across
 # the die misses setup by 690 ps, and the repair then leaves setup alone; the second call
 # repairs hold on the shift paths.
 if {$missed} {
-    repair_routed $rules 0 $hold_margin 3
+    repair_routed $rules $routed_setup_margin $hold_margin 3
     unset_case_analysis [get_ports [list $scan_enable test_mode]]
     repair_routed $rules 0 $hold_margin 3
     set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
