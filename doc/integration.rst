@@ -240,7 +240,7 @@ Estimated, not run, or open
   others are unchecked.
 - The clock arrival and power tables above use the flow's extraction, not the sign-off's.
 - The clock arrival, supply and scan chain tables come from R6 and L13, the layouts before
-  the lane repairs; they have not been measured again on R8 and L15, whose top is not
+  the lane repairs; they have not been measured again on R11 and L15, whose top is not
   signed off.
 - The lane clock gates take ``scan_en`` on their test pin, as the interface specification
   states, so in scan capture a stopped lane stays stopped.

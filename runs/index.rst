@@ -165,7 +165,7 @@ sre_lane
      - 0
      - 0
      - 39,175 placed (30,474 synthesis); 235.71 x 118.26 um
-     - lane SIGNOFF FAIL on its outline goal (27,875 um2) and the record ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
+     - lane SIGNOFF FAIL on its outline goal (27,875 um2) and the record ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8, R11)")
    * - L15
      - as L14, outline frozen at 234.576 x 117.72 um (commit 4e089ad)
      - sign-off
@@ -175,7 +175,7 @@ sre_lane
      - 0
      - 0
      - 37,923 placed (30,474 synthesis); 234.576 x 117.72 um
-     - ``signoff run --record`` on the build of 4e089ad: SIGNOFF PASS, setup +41.5 ps, hold +11.3 ps ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
+     - ``signoff run --record`` on the build of 4e089ad: SIGNOFF PASS, setup +41.5 ps, hold +11.3 ps ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8, R11)")
 
 larvikite_sre
 =============
@@ -455,7 +455,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 17 after repair, 0 after eight rounds
      - 0
      - 116,502; 55,351 synthesis
-     - die grew with the lane to 982.888 x 491.444 um; not kept ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
+     - die grew with the lane to 982.888 x 491.444 um; not kept ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8, R11)")
    * - R8
      - rebuilt on L15 (commit 4e089ad)
      - routed; sign-off slack check
@@ -465,7 +465,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 0
      - 118,219; 55,315 synthesis
-     - the miss stands in signoff/pending; the top's whole sign-off not run ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
+     - mended in R11; the top's whole sign-off not run ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8, R11)")
    * - R9
      - as R8, setup repair at global route with a 17 ps guard on the test pins
      - routed
@@ -475,7 +475,7 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 0
      - -
-     - not kept ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
+     - not kept ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8, R11)")
    * - R10
      - as R8, the guard on the test inputs alone
      - routed
@@ -485,4 +485,14 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 0
      - -
-     - not kept ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8)")
+     - not kept ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8, R11)")
+   * - R11
+     - rebuilt on L15; repair after detailed routing whenever setup is under 12 ps, aiming at it (commit 9c831ce)
+     - routed; sign-off slack check
+     - +15.5 (sign-off); +13.2 (flow)
+     - 0
+     - +12.3 (FF, sign-off)
+     - 0
+     - 0
+     - 118,224; 55,315 synthesis
+     - every slack item passes in both modes at every corner; the top's whole sign-off not run ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8, R11)")

@@ -1,6 +1,6 @@
-============================================================
-Lane repairs and the rebuild of both levels (L14/R7, L15/R8)
-============================================================
+=================================================================
+Lane repairs and the rebuild of both levels (L14/R7, L15/R8, R11)
+=================================================================
 
 Five lane faults and one constraint fault were shown on the RTL of 00a6eaf with input that
 the interface specification allows. Four of the lane faults hang a lane or lose data. They
@@ -170,6 +170,30 @@ shift through every chain (0 of 6,144 bits wrong at the top, 0 of 1,024 in the l
 scan pin timing check (48 of 48 and 8 of 8 in both modes), the four-state reset check,
 SRAM enables in netlist simulation and the lane outline (0 shapes past it) passed.
 
+R11: repair after routing with a setup margin
+---------------------------------------------
+
+The top's route stage repairs setup and hold on its own extraction after detailed routing
+and routes again what it changes, but it ran only where setup missed or hold was short of
+its margin, and aimed at 0 ps of setup. It now runs whenever a path has less than 12 ps of
+setup slack and aims at that margin, which stands for the sign-off's slower reading of long
+nets (commit 9c831ce). R11 (lane L15): flow +13.2 ps setup at SS and +12.6 ps hold at FF,
+no router DRC marker, 118,224 cells. The sign-off's slack and electrical checks on R11
+(``signoff run signoff/larvikite_sre.toml --only slack,electrical`` with its own output
+folder, 1,608 s)::
+
+    PASS  electrical   13 of 13 items passed, 1605 s
+    FAIL  slack        42 of 43 items passed, 1608 s
+            fail pending/setup/func/SS: nothing fails under the pending row larvikite_sre:slack:setup/func/SS: remove the row
+    figures: period_ns=0.889 setup_slack_ns=0.015531 hold_slack_ns=0.012303
+
+Every slack item passed; the one failure is R8's pending row, which was then removed. By
+mode and corner: func setup +15.5 ps (SS), +142.9 (TT), +211.0 (FF); func hold +32.6 (SS),
++23.3 (TT), +12.3 ps (FF); shift setup over 4.5 ns at every corner, shift hold +12.3 ps at
+FF. Own checks on the build of 9c831ce: clock gating 92.79% at the top, SLVT 15.77%, scan
+shift 0 bits wrong, scan pin timing 48 of 48 in both modes, four-state reset check and the
+lane outline pass.
+
 The lane's whole sign-off
 -------------------------
 
@@ -216,5 +240,5 @@ lane and runs the early ``eos`` case on every lane and number. On 485338f the to
 only through throughput, power or lane clock behaviour that the bench does not bound, or,
 for 28 and 102, by no sequence that the specification allows, as far as we found.
 
-Not run on L15 and R8: the top's whole sign-off, the own checks of power, IR map, clock
+Not run on L15 and R11: the top's whole sign-off, the own checks of power, IR map, clock
 figures and flat timing, the hand-off set and its check, and further DRC draws.
