@@ -194,6 +194,18 @@ FF. Own checks on the build of 9c831ce: clock gating 92.79% at the top, SLVT 15.
 shift 0 bits wrong, scan pin timing 48 of 48 in both modes, four-state reset check and the
 lane outline pass.
 
+Further checks of the top's sign-off on R11, run alone with their own output folder
+(``--only power,ir,grid,routing,lvs,placement,macros``, 4 jobs), all passed as far as they
+had ended when the session closed; the routing check had not ended::
+
+    PASS  placement    4 of 4 items passed, 262 s
+    PASS  grid         7 of 7 items passed, 1527 s
+    PASS  power        4 of 4 items passed, 1532 s
+            note: each sre_lane counts with the 43.42 mW of its own run
+    PASS  macros       7 of 7 items passed, 1750 s
+    PASS  ir           2 of 2 items passed, 4090 s
+    PASS  lvs          7 of 7 items passed, 4649 s
+
 The lane's whole sign-off
 -------------------------
 
