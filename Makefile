@@ -140,7 +140,7 @@ $(LANE)/6_final.gds: $(LANE)/6_final.def scripts/stream_gds.py
 # Views for the top, each corner in a session of its own
 LANE_VIEWS_DIR := $(LANE)/views
 LANE_VIEW_CORNERS := slow typical fast
-$(LANE_VIEWS_DIR)/views.stamp: $(LANE)/6_final.odb $(FLOW_DIR)/sre_lane/views.tcl $(LANE_STAGE_INPUTS) FORCE
+$(LANE_VIEWS_DIR)/views.stamp: $(LANE)/6_final.odb $(FLOW_DIR)/sre_lane/views.tcl $(FLOW_DIR)/lib/view_checks.py $(LANE_STAGE_INPUTS) FORCE
 	$(call stamp,$^,$(FAST_LIBS) $(TYPICAL_LIBS) $(LANE_VIEW_CORNERS))
 
 $(LANE_VIEWS_DIR)/sre_lane.lef: $(LANE_VIEWS_DIR)/views.stamp
@@ -168,7 +168,7 @@ signoff-sre_lane: route-sre_lane gds-sre_lane
 
 # Hand-off views of the top, each corner in a session of its own
 TOP_VIEWS_DIR := $(TOP_DIR)/views
-$(TOP_VIEWS_DIR)/views.stamp: $(TOP_DIR)/6_final.odb $(FLOW_DIR)/larvikite_sre/views.tcl $(TOP_STAGE_INPUTS) FORCE
+$(TOP_VIEWS_DIR)/views.stamp: $(TOP_DIR)/6_final.odb $(FLOW_DIR)/larvikite_sre/views.tcl $(FLOW_DIR)/lib/view_checks.py $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,$^,$(FAST_LIBS) $(TYPICAL_LIBS) $(LANE_VIEW_CORNERS))
 
 $(TOP_VIEWS_DIR)/larvikite_sre.lef: $(TOP_VIEWS_DIR)/views.stamp
