@@ -39,6 +39,11 @@ checksum of every file:
      - ``sre_lane_{func,shift}_{slow,fast}.sdc``
      - ``larvikite_sre_{func,shift}_{slow,fast}.sdc``
 
+Each Liberty view is a timing model of its level at one corner. Its delay arcs carry no
+derate, since the chip applies its own; its setup, hold, recovery and removal arcs fold the
+level's internal data and clock paths into one figure, to which no derate at the chip
+applies, so they are written with the derates of the level's own constraints (5% OCV).
+
 The kit has no layout of the SRAM, so its cell (``fakeram7_64x256``) is empty in both GDS
 files and must be filled from the SRAM's own layout. The abstracts match the outlines of their GDS
 files. In ``larvikite_sre.lef`` every signal pin lies on its edge of the interface
