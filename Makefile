@@ -354,7 +354,21 @@ ci-flow:
 	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
 	tail -1 $(BUILD)/sre_lane/early.log; tail -1 $(BUILD)/larvikite_sre/early.log; \
 	test $$lane_status -eq 0 && test $$top_status -eq 0
-	$(MAKE) check-floorplan check-floorplan-fails check-flow-fails
+	$(MAKE) check-floorplan check-floorplan-fails check-flow-fails check-view-checks-fails
+
+# The views' merge of check arcs: on a small pair of models it takes the check arcs of the
+# derated one and the delay arcs of the plain one, and it must stop on a pair whose arcs differ
+VIEW_CHECKS_OUT := $(BUILD)/checks/view_checks
+.PHONY: check-view-checks-fails
+check-view-checks-fails:
+	@mkdir -p $(VIEW_CHECKS_OUT)
+	python3 $(FLOW_DIR)/lib/view_checks.py --delays tests/cases/view_checks_plain.lib \
+		--checks tests/cases/view_checks_derated.lib --name block_slow --out $(VIEW_CHECKS_OUT)/good.lib
+	grep -q 'values("20,22")' $(VIEW_CHECKS_OUT)/good.lib && grep -q 'values("15,16")' $(VIEW_CHECKS_OUT)/good.lib \
+		&& grep -q 'values("100,110")' $(VIEW_CHECKS_OUT)/good.lib
+	@if python3 $(FLOW_DIR)/lib/view_checks.py --delays tests/cases/view_checks_plain.lib \
+		--checks tests/cases/view_checks_bad.lib --name block_slow --out $(VIEW_CHECKS_OUT)/bad.lib; then \
+		echo "view_checks: passed its bad case"; exit 1; fi; echo "view_checks: failed on its bad case, as it must"
 
 # Floorplan and scan targets of the placed lane; the test case must make it fail
 check-floorplan: $(BUILD)/sre_lane/3_place.odb
