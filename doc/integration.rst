@@ -133,7 +133,7 @@ must therefore balance the sinks that launch and capture the engine's port data 
 arrival, as it would for any hard macro with its insertion delay in its timing views. The
 hand-off SDC files state the arrival as numbers at each corner.
 
-.. list-table:: Mean clock arrival at the top's registers (R6 on the release build of d2fb91f, flow's parasitics)
+.. list-table:: Mean clock arrival at the top's registers (R12 on the build of fb26b42, flow's parasitics)
    :header-rows: 1
 
    * - corner
@@ -141,17 +141,17 @@ hand-off SDC files state the arrival as numbers at each corner.
      - ``clk``, port registers (farthest from the mean)
      - ``reg_clk``
    * - slow (SS, 0.63 V, 100 C)
-     - 596.8 ps (580.8 to 618.5)
-     - 594.8 ps (21.7 ps)
-     - 219.0 ps
+     - 614.9 ps (594.5 to 632.0)
+     - 616.6 ps (17.1 ps)
+     - 194.1 ps
    * - typical
-     - 451.9 ps
-     - 451.1 ps (18.2 ps)
-     - 163.0 ps
+     - 465.5 ps
+     - 466.0 ps (15.4 ps)
+     - 143.7 ps
    * - fast
-     - 371.0 ps
-     - 370.5 ps (15.9 ps)
-     - 132.2 ps
+     - 382.2 ps
+     - 381.9 ps (15.4 ps)
+     - 116.0 ps
 
 Port registers lie within 30 ps of the mean arrival at every corner. The power and clock
 document (Power, IR drop and clocks) gives the full tables, lanes included.
@@ -175,19 +175,19 @@ The engine's grid is fed from bumps over the whole block on M9: each rail's bump
 50 um pitch, the other rail's offset by 25 um in both directions, with 16 um pads. The
 top's abstract cuts its VDD and VSS pins to the M9 straps under the pads.
 
-.. list-table:: Supply figures (R6 and L13 on the release build of d2fb91f, at TT from the bench's full-load activity)
+.. list-table:: Supply figures (R12 and L15 on the build of fb26b42, at TT from the bench's full-load activity)
    :header-rows: 1
 
    * - figure
      - value
    * - standard-cell power at full load
-     - 188.0 mW (lanes 133.2, top 54.8)
+     - 182.5 mW (lanes 128.1, top 54.3)
    * - SRAM power at full load
      - 152.6 mW by the SRAM's typical-only model (estimate); 96 mW at the plan's 2.0 mW each
    * - current per rail at full load, SRAMs at 2.0 mW
-     - about 406 mA (284 mW at 0.7 V)
+     - about 398 mA (278 mW at 0.7 V)
    * - static drop at 1.25 times full load, SRAMs at 2.5 mW
-     - VDD 1.314%, VSS 1.470% of 0.7 V (lane plus top)
+     - VDD 1.317%, VSS 1.493% of 0.7 V (lane plus top)
 
 The drop limit is 3% per rail at 1.25 times full-load power, counted from the bump. The
 engine's share is split as 2.5% for the top and 0.5% for a lane at that load (2.0% and 0.4%
@@ -200,7 +200,7 @@ Test
 Scan shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. There are 24 chains,
 all clocked by ``clk`` except chain 23.
 
-.. list-table:: Scan chains (R5 and L13 netlists, traced by ``scripts/scan_chains.py``)
+.. list-table:: Scan chains (R12 and L15 netlists, traced by ``scripts/scan_chains.py``)
    :header-rows: 1
 
    * - chains
@@ -209,19 +209,19 @@ all clocked by ``clk`` except chain 23.
      - flops each
    * - 0 to 15
      - ``scan_in[2l]`` and ``scan_in[2l+1]`` run through two of lane ``l``'s four chains
-       of 1,873 flops
+       of 1,881 to 1,884 flops; the odd chains invert
      - ``clk``
-     - 3,746
+     - 3,765 to 3,768
    * - 16 to 22
-     - the top's ``clk`` flops; 17 and 22 invert
+     - the top's ``clk`` flops
      - ``clk``
-     - 3,259 to 3,301
+     - 3,258 to 3,302
    * - 23
      - the top's ``reg_clk`` flops
      - ``reg_clk``
      - 84
 
-In all, 82,900 scan flops. A full load or unload therefore takes 3,746 shift cycles, 37.5 us
+In all, 83,228 scan flops. A full load or unload therefore takes 3,768 shift cycles, 37.7 us
 at 100 MHz.
 
 Each lane's six SRAMs have a March C- BIST, run through the lane's registers at
@@ -244,8 +244,5 @@ Estimated, not run, or open
 - DRC checks a draw of the top's 10 um windows (961 of 4,802 in the whole sign-off run); the
   others are unchecked.
 - The clock arrival and power tables above use the flow's extraction, not the sign-off's.
-- The clock arrival, supply and scan chain tables come from R6 and L13, the layouts before
-  the lane repairs; they have not been measured again on R11 and L15, whose top is not
-  signed off.
 - The lane clock gates take ``scan_en`` on their test pin, as the interface specification
   states, so in scan capture a stopped lane stays stopped.
