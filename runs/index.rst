@@ -498,11 +498,11 @@ clock tree), so its figures are estimates until the lane views come from a route
      - every slack item passes in both modes at every corner; whole sign-off with no verdict (the session ended in its SDC audit); flat timing -4.8 ps setup at SS ("The top's whole sign-off on R11 and the lane view's check arcs (R12)")
    * - R12
      - rebuilt on the lane view whose setup and hold arcs carry the lane's derates (commit ddeee69)
-     - routed; sign-off slack and electrical checks
+     - sign-off
      - +13.6 (sign-off); +12.4 (flow); +10.2 (flat)
      - 0
      - +11.1 (FF, sign-off); +8.2 (flat)
      - 0
      - 0
      - 117,131; 55,315 synthesis
-     - slack and electrical pass; flat timing passes ("The top's whole sign-off on R11 and the lane view's check arcs (R12)")
+     - ``make signoff SIGNOFF_FLAGS=--record`` on fb26b42: SIGNOFF PASS at both levels, own checks and hand-off check pass ("The top's whole sign-off on R11 and the lane view's check arcs (R12)")

@@ -143,3 +143,45 @@ extraction of the top copied into the clone's build), read from its log:
 The clock figures and the lane outline of that run were not read before the session ended,
 and its log was lost with the build folder. The top's whole sign-off was not run on R12 in
 that session.
+
+Both levels' whole sign-off on fb26b42
+--------------------------------------
+
+The build folder of the runs above was lost with their session, so
+``make signoff SIGNOFF_FLAGS=--record`` started on commit fb26b42 with an empty build
+folder on 2026-12-26 at 09:41 UTC and ended with exit 0 at 13:50. The rebuilt layouts
+were byte for byte L15 and R12 (top DEF sha256 5fb98166...).
+
+The lane's run, 981 s::
+
+    PASS  ir           2 of 2 items passed, 981 s
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sre_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures were those already in ``runs/signoff.csv``. The top's run, from 09:57 UTC with
+12 jobs, 12,739 s::
+
+    PASS  slack        42 of 42 items passed, 1886 s
+    PASS  drc          3 of 3 items passed, 3749 s
+            note: the deck ran on 961 of the die's 4802 windows; --seed draws others
+    PASS  sdc          21 of 21 items passed, 10524 s
+    PASS  ir           2 of 2 items passed, 11250 s
+    PASS  lvs          7 of 7 items passed, 11556 s
+    PASS  routing      6 of 6 items passed, 12739 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       26 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS larvikite_sre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the top's report: setup +13.6 ps at SS and hold +11.1 ps at FF, power 396.8 mW
+(each lane with the 43.42 mW of its own run), IR drop 1.304% (limit 2.0%), 55,307 cells
+from synthesis and 117,131 placed, 464 excepted endpoints. The mutants that survived are 4,
+20 and 28 of the whole draw and 101, 102, 106 and 108 of the control draw. The SDC audit
+took under three hours this time, against about five and a half on aacee94.
+
+The own checks ran beside the top's run once its DRC check had ended, and all passed.
+Their figures are those of the R12 clone above, and they are now in the README and the
+integration notes. The clock figures: lane skew 42.1 ps and port registers within 10.9 ps
+of the mean; the top's ``clk`` mean 614.9 ps at SS, skew 37.5 ps, port registers within
+17.1 ps. ``make check-handoff`` then passed at both levels, every figure within 2 ps of the
+sign-off's.
