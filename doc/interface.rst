@@ -395,8 +395,9 @@ A local chunk whose first flit has a sequence other than the next one of its seg
 or ``pairs`` above 4, is dropped and counted in ``LOC_DROPS``. The lane stages a local
 chunk flit by flit, so a chunk that goes bad after its first flit (at a 16th flit without
 ``eop``, a later flit with ``pairs`` above 4, or a short flit without ``eos``) keeps the
-flits before the bad one. Those are merged into the result, and the chunk is counted in
-``LOC_DROPS``. Either way the segment enters the error state and closes downstream with
+flits before the bad one. The result before the ``err`` flit is a prefix of the merge that
+may end before the last pairs of those flits, and the chunk is counted in ``LOC_DROPS``.
+Either way the segment enters the error state and closes downstream with
 ``err``. A failed chunk 0 still opens its segment, which then closes with ``err``. Each
 later chunk of that local stream is dropped and counted in ``LOC_DROPS``. A local flit
 without ``sop`` outside a chunk is dropped and counted.
