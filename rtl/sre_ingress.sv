@@ -33,6 +33,7 @@ module sre_ingress
   input  logic              chk_err,
   input  logic              chk_granted,
   input  logic              chk_arrived,
+  input  logic              chk_late,
   input  logic              chk_slot_valid,
   input  logic [3:0]        chk_slot,
   output logic              hdr_accept,
@@ -140,7 +141,8 @@ module sre_ingress
     assign hdr_accept = head & hdr_ok;
     assign hdr_discard = head & open_match & err_eff;
     assign hdr_error = head & open_match & !err_eff & !hdr_ok;
-    assign hdr_counted = head & !hdr_accept & !(hdr_discard & chk_granted);
+    // A late chunk of an errored stream whose entry has gone is not counted
+    assign hdr_counted = head & !hdr_accept & !(hdr_discard & chk_granted) & !chk_late;
 
     // Chunk end of an open segment's chunk: a one-flit chunk ends with its header
     always_comb begin

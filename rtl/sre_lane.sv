@@ -70,6 +70,7 @@ module sre_lane
   logic             chk_err;
   logic             chk_granted;
   logic             chk_arrived;
+  logic             chk_late;
   logic             chk_slot_valid;
   logic [3:0]       chk_slot;
   logic [3:0]       chk_seg;
@@ -192,6 +193,7 @@ module sre_lane
     .chk_err       (chk_err),
     .chk_granted   (chk_granted),
     .chk_arrived   (chk_arrived),
+    .chk_late      (chk_late),
     .chk_slot_valid(chk_slot_valid),
     .chk_slot      (chk_slot),
     .hdr_accept    (hdr_accept),
@@ -241,6 +243,7 @@ module sre_lane
     .chk_err       (1'b0),
     .chk_granted   (1'b0),
     .chk_arrived   (1'b0),
+    .chk_late      (1'b0),
     .chk_slot_valid(1'b0),
     .chk_slot      (4'd0),
     .hdr_accept    (),
@@ -281,6 +284,7 @@ module sre_lane
     .chk_err        (chk_err),
     .chk_granted    (chk_granted),
     .chk_arrived    (chk_arrived),
+    .chk_late       (chk_late),
     .chk_slot_valid (chk_slot_valid),
     .chk_slot       (chk_slot),
     .hdr_accept     (hdr_accept),

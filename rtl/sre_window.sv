@@ -8,8 +8,12 @@
 // by a scan that starts at the oldest segment, so the segment being merged is never starved.
 // An entry stays open after its neighbor stream has gone out until the merge closes the
 // segment, so that a chunk arriving in between still errors it; the merge then cuts the
-// segment through seg_err. An errored entry also waits for every chunk of its stream up to
-// the eos, and a number is opened again only once the neighbor takes grants for it.
+// segment through seg_err. An errored entry goes once its merge is closed and a chunk with
+// eos has arrived; no sequence of a failed chunk decides it. Chunks of the stream that the
+// eos overtook may still come: a late mark on the number discards them without a count until
+// the neighbor's next stream of the number arrives, and a segment opened on a marked number
+// has its grant sent again until its first chunk arrives, since the neighbor ignores grants of
+// the new generation while it still sends the old stream.
 module sre_window
   import sre_pkg::*;
 #(
@@ -28,6 +32,7 @@ module sre_window
   output logic              chk_err,
   output logic              chk_granted,
   output logic              chk_arrived,
+  output logic              chk_late,
   output logic              chk_slot_valid,
   output logic [3:0]        chk_slot,
   input  logic              hdr_accept,
@@ -106,6 +111,10 @@ module sre_window
   logic [SEQ_W-1:0] ent_limit [N];
   logic [4:0]       ent_resv [N];
   logic [1:0]       reuse_wait [N];
+  logic             ent_heard [N];
+  logic             ent_resend [N];
+  logic             late_valid [N];
+  logic             late_gen [N];
   logic [3:0]       reuse_prescale;
   logic             reuse_tick;
 
@@ -186,6 +195,7 @@ module sre_window
   end
 
   assign chk_arrived = |arrived_match;
+  assign chk_late = late_valid[chk_seg] & (late_gen[chk_seg] == chk_gen);
   assign chk_slot_valid = |slot_free;
 
   always_comb begin
@@ -316,10 +326,10 @@ module sre_window
   logic             abort_inc [N];
   logic             scan_take [N];
   logic             scan_block [N];
-  logic             hdr_here [N];
-  logic             owed_up [N];
-  logic             owed_up_two [N];
-  logic             owed_down [N];
+  logic             ev_heard [N];
+  logic             resend [N];
+  logic             late_set [N];
+  logic             late_clear [N];
   logic             settled [N];
 
   // Grant scan, second stage
@@ -365,9 +375,6 @@ module sre_window
   logic             hdr_room_one;
   logic             hdr_room_two;
   logic             abort_room_one;
-  logic [4:0]       hdr_owed_one;
-  logic [4:0]       hdr_owed_two;
-  logic [4:0]       abort_owed_one;
 
   // Grants of an errored segment stop at the last sequence
   assign hdr_room_one = ent_limit[chk_seg] != LIMIT_MAX;
@@ -385,9 +392,6 @@ module sre_window
   assign beyond = ent_limit[end_seg] - end_limit;
   assign shrink_resv = ({7'd0, ent_resv[end_seg]} > beyond) ? ent_resv[end_seg] - beyond[4:0] : 5'd0;
   assign shrink_resv_accept = (shrink_resv != 5'd0) ? shrink_resv - 5'd1 : 5'd0;
-  assign hdr_owed_one = ent_resv[chk_seg] + 5'd1;
-  assign hdr_owed_two = ent_resv[chk_seg] + 5'd2;
-  assign abort_owed_one = ent_resv[abort_seg] + 5'd1;
 
   always_comb begin
     for (int s = 0; s < N; s++) begin
@@ -408,17 +412,16 @@ module sre_window
       // The scan yields to every other change of the segment in this cycle
       scan_block[s] = err_set[s] | eos_now[s] | ev_accept[s] | (consume & (head_seg == 4'(s)));
 
-      // An errored segment's reservation count holds the chunks still owed to it: each new
-      // grant adds one and each arriving chunk takes one, a repeat of a held chunk excepted
-      hdr_here[s] = (hdr_accept | hdr_discard | hdr_error) & (chk_seg == 4'(s)) & !chk_arrived;
-      owed_up_two[s] = hdr_inc[s] & abort_inc[s] & hdr_room_two & !hdr_here[s];
-      owed_up[s] = (hdr_inc[s] & abort_inc[s] & hdr_room_two & hdr_here[s])
-                 | (hdr_inc[s] & abort_inc[s] & hdr_room_one & !hdr_room_two & !hdr_here[s])
-                 | (hdr_inc[s] & !abort_inc[s] & hdr_room_one & !hdr_here[s])
-                 | (abort_inc[s] & !hdr_inc[s] & abort_room_one & !hdr_here[s]);
-      owed_down[s] = hdr_here[s] & !(hdr_inc[s] & hdr_room_one);
+      // An errored entry is settled by its eos alone, once no chunk of it is under way. Every
+      // chunk of the stream is granted by then, since the neighbor sent the eos under a grant.
       settled[s] = ent_first[s] | !ent_err[s]
-                 | (ent_eos[s] & (ent_resv[s] == 5'd0) & !(tail_busy & (tail_seg == 4'(s))));
+                 | (ent_eos[s] & !(tail_busy & (tail_seg == 4'(s))));
+
+      // The first chunk of an open segment, whatever its check, ends its grant's repeats and
+      // shows that the neighbor has left the number's previous stream
+      ev_heard[s] = (hdr_accept | hdr_discard | hdr_error) & (chk_seg == 4'(s));
+      resend[s] = reuse_tick & ent_valid[s] & ent_resend[s] & !ent_heard[s] & !ent_first[s]
+                & !ent_err[s] & !ent_eos[s] & (ent_limit[s] != '0) & !flush;
     end
   end
 
@@ -442,6 +445,12 @@ module sre_window
       ev_merged[s] = merged_valid & (merged_seg == 4'(s)) & ent_valid[s];
       release_entry[s] = (close[s] | (ent_passed[s] & (ent_eos[s] | ent_first[s])))
                        & (ev_merged[s] | ent_merged[s]) & settled[s];
+
+      // An errored stream's late chunks are the number's until its next stream is heard, or
+      // until a use with the same generation opens, whose chunks can't be told apart
+      late_set[s] = release_entry[s] & ent_err[s] & !ent_first[s];
+      late_clear[s] = (ev_heard[s] & (ent_gen[s] != late_gen[s]))
+                    | (ev_open[s] & (stage_hdr.gen == late_gen[s]));
     end
   end
 
@@ -456,9 +465,16 @@ module sre_window
         ent_merged[s] <= 1'b0;
         ent_resv[s] <= '0;
         reuse_wait[s] <= '0;
+        late_valid[s] <= 1'b0;
       end
     end else begin
       for (int s = 0; s < N; s++) begin
+        if (late_set[s]) begin
+          late_valid[s] <= 1'b1;
+        end else if (late_clear[s]) begin
+          late_valid[s] <= 1'b0;
+        end
+
         if (eos_now[s]) begin
           reuse_wait[s] <= 2'd3;
         end else if (reuse_tick && (reuse_wait[s] != '0)) begin
@@ -485,17 +501,9 @@ module sre_window
           ent_err[s] <= err_next[s];
           ent_eos[s] <= eos_next[s];
 
-          // The eos of an errored stream bounds what is owed as the kept eos does a reservation
+          // An errored entry reserves nothing
           if (err_next[s]) begin
-            if (eos_now[s]) begin
-              ent_resv[s] <= hdr_here[s] ? shrink_resv_accept : shrink_resv;
-            end else if (owed_up_two[s]) begin
-              ent_resv[s] <= hdr_owed_two;
-            end else if (owed_up[s]) begin
-              ent_resv[s] <= (chk_seg == 4'(s)) ? hdr_owed_one : abort_owed_one;
-            end else if (owed_down[s]) begin
-              ent_resv[s] <= accept_resv;
-            end
+            ent_resv[s] <= '0;
           end else if (close[s]) begin
             ent_resv[s] <= '0;
           end else if (shrink[s]) begin
@@ -518,6 +526,13 @@ module sre_window
       if (ev_open[s]) begin
         ent_gen[s] <= stage_hdr.gen;
         ent_first[s] <= stage_hdr.first_hop;
+        ent_resend[s] <= late_valid[s];
+        ent_heard[s] <= 1'b0;
+      end else if (ev_heard[s]) begin
+        ent_heard[s] <= 1'b1;
+      end
+      if (late_set[s]) begin
+        late_gen[s] <= ent_gen[s];
       end
 
       // At most one of these applies: errors exclude the regrant and the scan
@@ -795,7 +810,7 @@ module sre_window
   // Grant notices for the credit message register
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      grant_set[s] = !shrink[s] & (hdr_inc[s] | abort_inc[s] | scan_take[s]);
+      grant_set[s] = (!shrink[s] & (hdr_inc[s] | abort_inc[s] | scan_take[s])) | resend[s];
       grant_clear[s] = close[s] | eos_now[s];
     end
   end

@@ -26,7 +26,7 @@ module tb_local;
     .wr_valid(wr_valid), .wr_slot(), .wr_index(), .wr_data(wr_data), .wr_side(wr_side),
     .credit_return(credit_return),
     .chk_seg(), .chk_gen(), .chk_seq(),
-    .chk_open(1'b0), .chk_err(1'b0), .chk_granted(1'b0), .chk_arrived(1'b0),
+    .chk_open(1'b0), .chk_err(1'b0), .chk_granted(1'b0), .chk_arrived(1'b0), .chk_late(1'b0),
     .chk_slot_valid(1'b0), .chk_slot(4'd0),
     .hdr_accept(), .hdr_discard(), .hdr_error(),
     .end_valid(), .end_keep(), .end_seg(), .end_gen(), .end_seq(), .end_slot(), .end_index(),

@@ -25,7 +25,7 @@ module tb_window;
   logic [15:0]       seg_err;
 
   // Internal nets
-  logic             chk_open, chk_err, chk_granted, chk_arrived, chk_slot_valid;
+  logic             chk_open, chk_err, chk_granted, chk_arrived, chk_late, chk_slot_valid;
   logic [3:0]       chk_slot, chk_seg;
   logic             chk_gen;
   logic [SEQ_W-1:0] chk_seq;
@@ -67,7 +67,7 @@ module tb_window;
     .wr_valid(wr_valid), .wr_slot(wr_slot), .wr_index(wr_index), .wr_data(wr_data), .wr_side(),
     .credit_return(),
     .chk_seg(chk_seg), .chk_gen(chk_gen), .chk_seq(chk_seq),
-    .chk_open(chk_open), .chk_err(chk_err), .chk_granted(chk_granted), .chk_arrived(chk_arrived),
+    .chk_open(chk_open), .chk_err(chk_err), .chk_granted(chk_granted), .chk_arrived(chk_arrived), .chk_late(chk_late),
     .chk_slot_valid(chk_slot_valid), .chk_slot(chk_slot),
     .hdr_accept(hdr_accept), .hdr_discard(hdr_discard), .hdr_error(hdr_error),
     .end_valid(end_valid), .end_keep(end_keep), .end_seg(end_seg), .end_gen(end_gen),
@@ -81,7 +81,7 @@ module tb_window;
   sre_window u_window (
     .clk(clk), .rst_n(rst_n), .flush(flush), .credits(credits), .hold(hold | link_error),
     .chk_seg(chk_seg), .chk_gen(chk_gen), .chk_seq(chk_seq),
-    .chk_open(chk_open), .chk_err(chk_err), .chk_granted(chk_granted), .chk_arrived(chk_arrived),
+    .chk_open(chk_open), .chk_err(chk_err), .chk_granted(chk_granted), .chk_arrived(chk_arrived), .chk_late(chk_late),
     .chk_slot_valid(chk_slot_valid), .chk_slot(chk_slot),
     .hdr_accept(hdr_accept), .hdr_discard(hdr_discard), .hdr_error(hdr_error),
     .end_valid(end_valid), .end_keep(end_keep), .end_seg(end_seg), .end_gen(end_gen),
