@@ -79,6 +79,7 @@ module sre_lane
   logic             hdr_accept;
   logic             hdr_discard;
   logic             hdr_error;
+  logic             hdr_late;
   logic             end_valid;
   logic             end_keep;
   logic [3:0]       end_seg;
@@ -199,6 +200,7 @@ module sre_lane
     .hdr_accept    (hdr_accept),
     .hdr_discard   (hdr_discard),
     .hdr_error     (hdr_error),
+    .hdr_late      (hdr_late),
     .end_valid     (end_valid),
     .end_keep      (end_keep),
     .end_seg       (end_seg),
@@ -249,6 +251,7 @@ module sre_lane
     .hdr_accept    (),
     .hdr_discard   (),
     .hdr_error     (),
+    .hdr_late      (),
     .end_valid     (),
     .end_keep      (),
     .end_seg       (),
@@ -290,6 +293,7 @@ module sre_lane
     .hdr_accept     (hdr_accept),
     .hdr_discard    (hdr_discard),
     .hdr_error      (hdr_error),
+    .hdr_late       (hdr_late),
     .end_valid      (end_valid),
     .end_keep       (end_keep),
     .end_seg        (end_seg),

@@ -9,11 +9,11 @@
 // An entry stays open after its neighbor stream has gone out until the merge closes the
 // segment, so that a chunk arriving in between still errors it; the merge then cuts the
 // segment through seg_err. An errored entry goes once its merge is closed and a chunk with
-// eos has arrived; no sequence of a failed chunk decides it. Chunks of the stream that the
-// eos overtook may still come: a late mark on the number discards them without a count until
-// the neighbor's next stream of the number arrives, and a segment opened on a marked number
-// has its grant sent again until its first chunk arrives, since the neighbor ignores grants of
-// the new generation while it still sends the old stream.
+// eos has arrived. Chunks that the eos overtook may still come, so a mark on the number then
+// discards them without a count until the neighbor's next stream of the number arrives, and a
+// segment opened on a marked number has its grant sent again until its first chunk arrives.
+// Only a next use with the same generation, whose chunks can't be told from late ones, waits
+// for the chunks that the errored entry's count still expects.
 module sre_window
   import sre_pkg::*;
 #(
@@ -38,6 +38,7 @@ module sre_window
   input  logic              hdr_accept,
   input  logic              hdr_discard,
   input  logic              hdr_error,
+  input  logic              hdr_late,
 
   input  logic              end_valid,
   input  logic              end_keep,
@@ -115,6 +116,7 @@ module sre_window
   logic             ent_resend [N];
   logic             late_valid [N];
   logic             late_gen [N];
+  logic [4:0]       late_owed [N];
   logic [3:0]       reuse_prescale;
   logic             reuse_tick;
 
@@ -219,9 +221,14 @@ module sre_window
     end
   end
 
+  logic late_block;
+
+  assign late_block = late_valid[stage_hdr.seg] & (late_gen[stage_hdr.seg] == stage_hdr.gen)
+                    & (late_owed[stage_hdr.seg] != '0);
+
   assign stage_hdr = side_t'(hdr_side);
   assign stage_first = stage_hdr.seq == '0;
-  assign take_open = hdr_valid & stage_first & number_free[stage_hdr.seg] & !flush;
+  assign take_open = hdr_valid & stage_first & number_free[stage_hdr.seg] & !late_block & !flush;
   assign hdr_take = hdr_valid & !flush & (!stage_first | take_open);
 
   // Sequencer issue
@@ -326,7 +333,12 @@ module sre_window
   logic             abort_inc [N];
   logic             scan_take [N];
   logic             scan_block [N];
+  logic             hdr_here [N];
+  logic             owed_up [N];
+  logic             owed_up_two [N];
+  logic             owed_down [N];
   logic             ev_heard [N];
+  logic             late_hit [N];
   logic             resend [N];
   logic             late_set [N];
   logic             late_clear [N];
@@ -375,6 +387,10 @@ module sre_window
   logic             hdr_room_one;
   logic             hdr_room_two;
   logic             abort_room_one;
+  logic             chk_window;
+  logic [4:0]       hdr_owed_one;
+  logic [4:0]       hdr_owed_two;
+  logic [4:0]       abort_owed_one;
 
   // Grants of an errored segment stop at the last sequence
   assign hdr_room_one = ent_limit[chk_seg] != LIMIT_MAX;
@@ -392,6 +408,10 @@ module sre_window
   assign beyond = ent_limit[end_seg] - end_limit;
   assign shrink_resv = ({7'd0, ent_resv[end_seg]} > beyond) ? ent_resv[end_seg] - beyond[4:0] : 5'd0;
   assign shrink_resv_accept = (shrink_resv != 5'd0) ? shrink_resv - 5'd1 : 5'd0;
+  assign chk_window = (chk_seq >= chk_base) & (chk_seq < ent_limit[chk_seg]);
+  assign hdr_owed_one = ent_resv[chk_seg] + 5'd1;
+  assign hdr_owed_two = ent_resv[chk_seg] + 5'd2;
+  assign abort_owed_one = ent_resv[abort_seg] + 5'd1;
 
   always_comb begin
     for (int s = 0; s < N; s++) begin
@@ -412,14 +432,27 @@ module sre_window
       // The scan yields to every other change of the segment in this cycle
       scan_block[s] = err_set[s] | eos_now[s] | ev_accept[s] | (consume & (head_seg == 4'(s)));
 
-      // An errored entry is settled by its eos alone, once no chunk of it is under way. Every
-      // chunk of the stream is granted by then, since the neighbor sent the eos under a grant.
-      settled[s] = ent_first[s] | !ent_err[s]
-                 | (ent_eos[s] & !(tail_busy & (tail_seg == 4'(s))));
+      // An errored entry counts the chunks still expected: each new grant adds one and each
+      // arriving chunk takes one, except a repeat of a chunk held inside the window. The count
+      // only holds back a next use with the same generation, as its headers may be wrong.
+      hdr_here[s] = (hdr_accept | hdr_discard | hdr_error) & (chk_seg == 4'(s))
+                  & !(chk_arrived & chk_window);
+      owed_up_two[s] = hdr_inc[s] & abort_inc[s] & hdr_room_two & !hdr_here[s];
+      owed_up[s] = (hdr_inc[s] & abort_inc[s] & hdr_room_two & hdr_here[s])
+                 | (hdr_inc[s] & abort_inc[s] & hdr_room_one & !hdr_room_two & !hdr_here[s])
+                 | (hdr_inc[s] & !abort_inc[s] & hdr_room_one & !hdr_here[s])
+                 | (abort_inc[s] & !hdr_inc[s] & abort_room_one & !hdr_here[s]);
+      owed_down[s] = hdr_here[s] & !(hdr_inc[s] & hdr_room_one);
 
       // The first chunk of an open segment, whatever its check, ends its grant's repeats and
       // shows that the neighbor has left the number's previous stream
       ev_heard[s] = (hdr_accept | hdr_discard | hdr_error) & (chk_seg == 4'(s));
+      late_hit[s] = hdr_late & (chk_seg == 4'(s));
+
+      // An errored entry is settled by its eos alone, once no chunk of it is under way. Every
+      // chunk of the stream is granted by then, since the neighbor sent the eos under a grant.
+      settled[s] = ent_first[s] | !ent_err[s]
+                 | (ent_eos[s] & !(tail_busy & (tail_seg == 4'(s))) & !ev_heard[s]);
       resend[s] = reuse_tick & ent_valid[s] & ent_resend[s] & !ent_heard[s] & !ent_first[s]
                 & !ent_err[s] & !ent_eos[s] & (ent_limit[s] != '0) & !flush;
     end
@@ -447,7 +480,7 @@ module sre_window
                        & (ev_merged[s] | ent_merged[s]) & settled[s];
 
       // An errored stream's late chunks are the number's until its next stream is heard, or
-      // until a use with the same generation opens, whose chunks can't be told apart
+      // until a use with the same generation opens once none is expected
       late_set[s] = release_entry[s] & ent_err[s] & !ent_first[s];
       late_clear[s] = (ev_heard[s] & (ent_gen[s] != late_gen[s]))
                     | (ev_open[s] & (stage_hdr.gen == late_gen[s]));
@@ -471,8 +504,11 @@ module sre_window
       for (int s = 0; s < N; s++) begin
         if (late_set[s]) begin
           late_valid[s] <= 1'b1;
+          late_owed[s] <= ent_resv[s];
         end else if (late_clear[s]) begin
           late_valid[s] <= 1'b0;
+        end else if (late_hit[s] && (late_owed[s] != '0)) begin
+          late_owed[s] <= late_owed[s] - 5'd1;
         end
 
         if (eos_now[s]) begin
@@ -501,9 +537,18 @@ module sre_window
           ent_err[s] <= err_next[s];
           ent_eos[s] <= eos_next[s];
 
-          // An errored entry reserves nothing
+          // The eos of an errored stream bounds what is expected as the kept eos does a
+          // reservation
           if (err_next[s]) begin
-            ent_resv[s] <= '0;
+            if (eos_now[s]) begin
+              ent_resv[s] <= hdr_here[s] ? shrink_resv_accept : shrink_resv;
+            end else if (owed_up_two[s]) begin
+              ent_resv[s] <= hdr_owed_two;
+            end else if (owed_up[s]) begin
+              ent_resv[s] <= (chk_seg == 4'(s)) ? hdr_owed_one : abort_owed_one;
+            end else if (owed_down[s]) begin
+              ent_resv[s] <= accept_resv;
+            end
           end else if (close[s]) begin
             ent_resv[s] <= '0;
           end else if (shrink[s]) begin
