@@ -70,6 +70,12 @@ module tb_lane_cases #(
     int sent;
     int bad_chunk = -1;
 
+    // by place in send_order: the seq written on the chunk's first flit, the flit of the chunk
+    // that gets pairs 5, and a neighbor limit to wait for before the chunk leaves
+    int header_seq[int];
+    int bad_flit[int];
+    int wait_limit[int];
+
     // local: the first flit not before edge local_start
     int local_start = 0;
     int local_position = 0;
@@ -77,7 +83,9 @@ module tb_lane_cases #(
 
     int grant_max = -1;
     int grant_edge = -1;
+    int first_grant_edge = -1;
     int eos_edge = -1;
+    int first_eos_edge = -1;
     int out_position = 0;
     int wrong_flits = 0;
     bit done = 1'b0;
@@ -195,8 +203,10 @@ module tb_lane_cases #(
   endfunction
 
   // Neighbor sender: one stream after the other in its own order, each chunk sent whole as
-  // soon as its limit allows
+  // soon as its limit allows. A chunk sent again, or one whose header carries another seq,
+  // still needs the grant for its own sequence.
   segment_c tx_segment = null;
+  int tx_place = 0;
   int tx_flit = 0;
   int tx_end = 0;
   int tx_chunk = 0;
@@ -212,10 +222,16 @@ module tb_lane_cases #(
       if (tx_segment == null && neighbor_queue.size() != 0) begin
         segment_c sg;
         int c;
+        int needed;
         sg = neighbor_queue[0];
         c = sg.send_order[sg.sent];
-        if (c <= limit[sg.number] && cycle - tx_last_end >= sg.send_gap[sg.sent]) begin
+        needed = c;
+        if (sg.wait_limit.exists(sg.sent) && sg.wait_limit[sg.sent] > needed) begin
+          needed = sg.wait_limit[sg.sent];
+        end
+        if (needed <= limit[sg.number] && cycle - tx_last_end >= sg.send_gap[sg.sent]) begin
           tx_segment = sg;
+          tx_place = sg.sent;
           tx_chunk = c;
           tx_flit = sg.chunk_start[c];
           tx_end = tx_flit + sg.chunk_length[c];
@@ -227,15 +243,26 @@ module tb_lane_cases #(
         if (tx_flit == tx_segment.chunk_start[tx_chunk] && tx_chunk == tx_segment.bad_chunk) begin
           flit.side[SIDE_PAIRS_LSB +: 3] = 3'd5;
         end
+        if (tx_segment.bad_flit.exists(tx_place)
+            && tx_flit == tx_segment.chunk_start[tx_chunk] + tx_segment.bad_flit[tx_place]) begin
+          flit.side[SIDE_PAIRS_LSB +: 3] = 3'd5;
+        end
+        if (side_sop(flit.side) && tx_segment.header_seq.exists(tx_place)) begin
+          flit.side[SIDE_SEQ_LSB +: SEQ_W] = SEQ_W'(tx_segment.header_seq[tx_place]);
+        end
         nbr_in_valid <= 1'b1;
         nbr_in_side <= flit.side;
         nbr_in_data <= flit.data;
         if (side_eos(flit.side)) begin
           tx_segment.eos_edge = cycle + 1;
+          if (tx_segment.first_eos_edge < 0) begin
+            tx_segment.first_eos_edge = cycle + 1;
+          end
           ignore_before[tx_segment.number] = cycle + 1 + 24;
         end
         if (trace && side_sop(flit.side)) begin
-          $display("TRACE %0d neighbor %s chunk %0d", cycle + 1, tx_segment.name, tx_chunk);
+          $display("TRACE %0d neighbor %s chunk %0d seq %0d", cycle + 1, tx_segment.name, tx_chunk,
+                   side_seq(flit.side));
         end
         tx_flit++;
         if (tx_flit == tx_end) begin
@@ -334,6 +361,9 @@ module tb_lane_cases #(
           if (sg != null && int'(nbr_credit_seq) > sg.grant_max) begin
             sg.grant_max = int'(nbr_credit_seq);
             sg.grant_edge = cycle;
+          end
+          if (sg != null && sg.first_grant_edge < 0) begin
+            sg.first_grant_edge = cycle;
           end
           head = neighbor_head(nbr_credit_seg);
           if (head != null && head.gen == nbr_credit_gen && cycle >= ignore_before[nbr_credit_seg]
@@ -651,6 +681,189 @@ module tb_lane_cases #(
     end
   endtask
 
+  // A failed segment closes downstream with err, and the next use of its number opens no
+  // earlier than 25 cycles after the neighbor's first eos of the failed stream
+  task automatic expect_failed_reuse(segment_c failed, segment_c next);
+    if (!failed.closed_err) begin
+      fail($sformatf("segment %s closed without err", failed.name));
+    end
+    if (next.first_grant_edge >= 0
+        && (failed.first_eos_edge < 0 || next.first_grant_edge < failed.first_eos_edge + 25)) begin
+      fail($sformatf("segment %s granted at edge %0d, the neighbor's eos of %s at edge %0d", next.name,
+                     next.first_grant_edge, failed.name, failed.first_eos_edge));
+    end
+  endtask
+
+  // Segment A on number 5 with six chunks and eight credits. The neighbor sends chunks 0, 3, 4
+  // and 2, then chunk 1 with a seq above the granted window on its header (dropped, counted, A
+  // fails), then chunk 5 with eos. In the first round the wrong seq has the low bits of chunk 4,
+  // which A still holds, in the second those of no held chunk. B reuses number 5 behind A.
+  task automatic case_seq_above_window();
+    int wrong_seq[2] = '{100, 97};
+    foreach (wrong_seq[round]) begin
+      segment_c a;
+      segment_c b;
+      lane_reset($sformatf("seq_above_window %0d", wrong_seq[round]));
+      csr_write(LREG_CONFIG, 32'd8);
+      a = new_segment("A", 5, 1'b0, 30, 6 * CHUNK_PAIRS);
+      a.send_order = {0, 3, 4, 2, 1, 5};
+      a.send_gap = {0, 0, 0, 0, 0, 0};
+      a.header_seq[4] = wrong_seq[round];
+      a.expect_err = 1'b1;
+      add_segment(a);
+      b = new_segment("B", 5, 1'b1, 30, 60);
+      add_segment(b);
+      add_segment(new_segment("C", 6, 1'b0, 30, 30));
+      wait_done(3000);
+      expect_counters(1, 0, 1, 3);
+      expect_failed_reuse(a, b);
+    end
+  endtask
+
+  // Segment A on number 5 with four chunks and four credits. Once the merge has read chunk 0
+  // and the lane has granted sequence 4, the neighbor sends chunk 0 again (dropped, counted, A
+  // fails), then chunk 3 with eos, chunk 1, and chunk 2 150 cycles later. Chunks 1 and 2 may
+  // come after A's entry has gone and must not be counted, and B must still be granted.
+  task automatic case_copy_after_window();
+    segment_c a;
+    segment_c b;
+    lane_reset("copy_after_window");
+    csr_write(LREG_CONFIG, 32'd4);
+    a = new_segment("A", 5, 1'b0, 30, 4 * CHUNK_PAIRS);
+    a.send_order = {0, 0, 3, 1, 2};
+    a.send_gap = {0, 0, 0, 0, 150};
+    a.wait_limit[1] = 4;
+    a.expect_err = 1'b1;
+    add_segment(a);
+    b = new_segment("B", 5, 1'b1, 30, 60);
+    add_segment(b);
+    add_segment(new_segment("C", 6, 1'b0, 30, 30));
+    wait_done(3000);
+    expect_counters(1, 0, 1, 3);
+    expect_failed_reuse(a, b);
+  endtask
+
+  // Segment A on number 5 with three chunks and four credits. The neighbor sends chunk 2, which
+  // carries eos, first with seq 100 on its header (dropped, counted, A fails), then chunks 0 and
+  // 1 150 cycles later.
+  task automatic case_eos_wrong_seq();
+    segment_c a;
+    segment_c b;
+    lane_reset("eos_wrong_seq");
+    csr_write(LREG_CONFIG, 32'd4);
+    a = new_segment("A", 5, 1'b0, 30, 3 * CHUNK_PAIRS);
+    a.send_order = {2, 0, 1};
+    a.send_gap = {0, 150, 0};
+    a.header_seq[0] = 100;
+    a.expect_err = 1'b1;
+    add_segment(a);
+    b = new_segment("B", 5, 1'b1, 30, 60);
+    add_segment(b);
+    add_segment(new_segment("C", 6, 1'b0, 30, 30));
+    wait_done(3000);
+    expect_counters(1, 0, 1, 3);
+    expect_failed_reuse(a, b);
+  endtask
+
+  // Segment A on number 5 with four chunks and eight credits. The neighbor sends chunk 3 (eos),
+  // which the lane keeps, then the same chunk again while it is still held (dropped, counted,
+  // A fails), then chunks 0, 1 and 2 150 cycles later.
+  task automatic case_repeat_held();
+    segment_c a;
+    segment_c b;
+    lane_reset("repeat_held");
+    csr_write(LREG_CONFIG, 32'd8);
+    a = new_segment("A", 5, 1'b0, 30, 4 * CHUNK_PAIRS);
+    a.send_order = {3, 3, 0, 1, 2};
+    a.send_gap = {0, 0, 150, 0, 0};
+    a.expect_err = 1'b1;
+    add_segment(a);
+    b = new_segment("B", 5, 1'b1, 30, 60);
+    add_segment(b);
+    add_segment(new_segment("C", 6, 1'b0, 30, 30));
+    wait_done(3000);
+    expect_counters(1, 0, 1, 3);
+    expect_failed_reuse(a, b);
+  endtask
+
+  // Segment A on number 5 with three chunks and four credits. The neighbor sends chunk 2 (eos)
+  // first with pairs 5 on one flit, then chunks 0 and 1 150 cycles later. The bad flit is the
+  // header in the first round (chunk dropped) and flit 7 in the second (chunk cut after its
+  // header was taken).
+  task automatic case_eos_bad_pairs();
+    int bad_flit[2] = '{0, 7};
+    foreach (bad_flit[round]) begin
+      segment_c a;
+      segment_c b;
+      lane_reset($sformatf("eos_bad_pairs %0d", bad_flit[round]));
+      csr_write(LREG_CONFIG, 32'd4);
+      a = new_segment("A", 5, 1'b0, 30, 3 * CHUNK_PAIRS);
+      a.send_order = {2, 0, 1};
+      a.send_gap = {0, 150, 0};
+      a.bad_flit[0] = bad_flit[round];
+      a.expect_err = 1'b1;
+      add_segment(a);
+      b = new_segment("B", 5, 1'b1, 30, 60);
+      add_segment(b);
+      add_segment(new_segment("C", 6, 1'b0, 30, 30));
+      wait_done(3000);
+      expect_counters(1, 0, 1, 3);
+      expect_failed_reuse(a, b);
+    end
+  endtask
+
+  // Segment A on number 5 with four chunks and four credits fails on chunk 0 (pairs 5 on its
+  // header, counted). A later chunk that A discards then carries a wrong header: chunk 3 (eos)
+  // with seq 100, above the granted window and so counted; chunk 3 with seq 0, inside it; or
+  // chunk 1 sent twice. The last chunk, 2, comes 150 cycles later.
+  task automatic case_discard_wrong_seq();
+    for (int round = 0; round < 3; round++) begin
+      segment_c a;
+      segment_c b;
+      lane_reset($sformatf("discard_wrong_seq %0d", round));
+      csr_write(LREG_CONFIG, 32'd4);
+      a = new_segment("A", 5, 1'b0, 30, 4 * CHUNK_PAIRS);
+      if (round < 2) begin
+        a.send_order = {0, 1, 3, 2};
+        a.send_gap = {0, 0, 0, 150};
+        a.header_seq[2] = (round == 0) ? 100 : 0;
+      end else begin
+        a.send_order = {0, 1, 1, 3, 2};
+        a.send_gap = {0, 0, 0, 0, 150};
+      end
+      a.bad_flit[0] = 0;
+      a.expect_err = 1'b1;
+      add_segment(a);
+      b = new_segment("B", 5, 1'b1, 30, 60);
+      add_segment(b);
+      add_segment(new_segment("C", 6, 1'b0, 30, 30));
+      wait_done(3000);
+      expect_counters((round == 0) ? 2 : 1, 0, 1, 3);
+      expect_failed_reuse(a, b);
+    end
+  endtask
+
+  // As early_eos, with a first-hop use of number 5 between A and B, so that A's and B's
+  // neighbor streams have the same generation and A's chunk 1 comes after the first-hop use.
+  task automatic case_early_eos_same_gen();
+    segment_c a;
+    segment_c b;
+    lane_reset("early_eos_same_gen");
+    a = new_segment("A", 5, 1'b0, 30, 2 * CHUNK_PAIRS + 40);
+    a.send_order = {2, 0, 1};
+    a.send_gap = {0, 0, 150};
+    a.bad_chunk = 0;
+    a.expect_err = 1'b1;
+    add_segment(a);
+    add_segment(new_segment("first-hop use", 5, 1'b1, 4, 0, 1'b1));
+    b = new_segment("B", 5, 1'b0, 30, 60);
+    add_segment(b);
+    add_segment(new_segment("C", 6, 1'b0, 30, 30));
+    wait_done(3000);
+    expect_counters(1, 0, 1, 4);
+    expect_failed_reuse(a, b);
+  endtask
+
   task automatic run_case(string name);
     int errors_before;
     errors_before = errors;
@@ -659,6 +872,13 @@ module tb_lane_cases #(
       "longest_stream": case_longest_stream();
       "bist_header": case_bist_header();
       "early_eos": case_early_eos();
+      "seq_above_window": case_seq_above_window();
+      "copy_after_window": case_copy_after_window();
+      "eos_wrong_seq": case_eos_wrong_seq();
+      "repeat_held": case_repeat_held();
+      "eos_bad_pairs": case_eos_bad_pairs();
+      "discard_wrong_seq": case_discard_wrong_seq();
+      "early_eos_same_gen": case_early_eos_same_gen();
       default: fail($sformatf("unknown case %s", name));
     endcase
     if (errors == errors_before) begin
@@ -671,7 +891,10 @@ module tb_lane_cases #(
   initial begin
     string only;
     string names[$];
-    names = {"reuse_grant", "longest_stream", "bist_header", "early_eos"};
+    bit listed;
+    names = {"reuse_grant", "longest_stream", "bist_header", "early_eos", "seq_above_window",
+             "copy_after_window", "eos_wrong_seq", "repeat_held", "eos_bad_pairs", "discard_wrong_seq",
+             "early_eos_same_gen"};
     trace = $test$plusargs("trace");
     if (!$value$plusargs("case=%s", only)) begin
       only = "";
@@ -681,10 +904,17 @@ module tb_lane_cases #(
       ignore_before[s] = 0;
     end
     repeat (5) @(negedge clk);
+    listed = 1'b0;
     foreach (names[i]) begin
       if (only == "" || only == names[i]) begin
+        listed = 1'b1;
         run_case(names[i]);
       end
+    end
+
+    // a case outside the list runs only when named
+    if (!listed) begin
+      run_case(only);
     end
     if (errors == 0) begin
       $display("tb_lane_cases: 1 passed, 0 failed");
