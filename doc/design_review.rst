@@ -234,12 +234,23 @@ specification.
      - Lane unit test ``bist_header``; top bench ``regport_bist`` (header 3 to 10 cycles
        after ``reg_req``).
    * - D9
-     - An errored segment whose ``eos`` chunk arrived first freed its entry while earlier
-       chunks were still coming: a late chunk was counted and the next use of the number
-       hung.
+     - An errored segment's entry must not go for good while its neighbor may still send
+       the stream. Freed at an ``eos`` that overtook earlier chunks, it let a late chunk be
+       counted, and the next use of the number hung because its only grant reached the
+       neighbor while the neighbor still sent the old stream. A count of the chunks owed,
+       checked against the sequences in failed chunks' headers, kept the entry for good when
+       a wrong sequence looked like a held chunk, and freed it early after a copy of a
+       merged chunk or an ``eos`` with a wrong sequence.
      - high
-     - The entry waits for every chunk up to the ``eos``.
-     - Lane unit test ``early_eos``; the credit-link model with chunks that overtake.
+     - The entry goes at the stream's ``eos`` once the merge has closed the segment. A mark
+       on the number discards the stream's late chunks without a count until the neighbor's
+       next stream of the number arrives, and a segment that opens on a marked number has
+       its grant repeated until its first chunk arrives. Only a next use with the same
+       generation (a first-hop use in between) waits for the count of expected chunks,
+       which still rests on the headers.
+     - Lane unit tests ``early_eos``, ``early_eos_same_gen``, ``seq_above_window``,
+       ``copy_after_window``, ``eos_wrong_seq``, ``repeat_held``, ``eos_bad_pairs`` and
+       ``discard_wrong_seq``; the credit-link model with chunks that overtake.
    * - D10
      - The shift constraints timed chain 23's scan pins on ``clk``, so with the false hold
        paths between the clocks their hold checks in shift were empty.

@@ -325,7 +325,8 @@ A segment opens when its first local header (``seq`` = 0) reaches the lane, and 
 when both streams' last flits have been merged. At most 16 segments are open. A local
 first header for a 17th segment, or for a segment number whose previous use is still
 open, waits at the lane (the local link then stalls through its credits) until a segment
-closes. A header for a number whose previous use had a neighbor stream also waits until
+closes. A header whose number carries the mark of an errored stream with the same
+generation can wait longer (Errors). A header for a number whose previous use had a neighbor stream also waits until
 25 cycles after that stream's ``eos`` flit was taken at the lane's ports, and the segment
 opens 25 to 35 cycles after it. Its grants therefore reach the neighbor after the
 neighbor's 24 cycles of Credit messages, at any link delay. A local first header that has ``first_hop`` set opens a segment with no neighbor
@@ -371,20 +372,49 @@ A neighbor chunk is dropped whole, and counted in ``NBR_DROPS``, when its first 
 
 If the segment is open with that generation, it enters the error state. The lane then
 frees its unfilled slots (the merge discards the filled ones), discards on arrival every
-later chunk of it without using a slot, grants one chunk further for each dropped or
-discarded chunk so that the neighbor can always finish its stream, and keeps the
-segment's entry until the neighbor stream's ``eos`` and every chunk of the stream below
-it have arrived, each to its last flit, whether kept, dropped or discarded. An errored
-segment whose neighbor stream never ends holds its entry until a flush. A chunk whose
-segment is not open, or is open with the other generation, changes no segment. Chunks
-that an errored segment discards on arrival are not counted, those that arrive after an
-early ``eos`` included. The
-merge discards what is left of the segment's two streams, and the lane closes it
-downstream: if a result chunk of the segment is under
-way it ends with a flit with ``eop``, ``eos``, ``err`` and ``pairs`` = 0, otherwise the
-lane sends a one-flit stream with ``sop``, ``eop``, ``eos``, ``err`` and ``pairs`` = 0.
+later chunk of it without using a slot, and grants one chunk further for each dropped or
+discarded chunk so that the neighbor can always finish its stream. A chunk whose segment
+is not open, or is open with the other generation, changes no segment. Chunks that an
+errored segment discards on arrival are not counted, unless their sequence is above the
+highest granted.
+
+The merge discards what is left of the segment's two streams, and the lane closes it
+downstream: if a result chunk of the segment is under way it ends with a flit with
+``eop``, ``eos``, ``err`` and ``pairs`` = 0, otherwise the lane sends a one-flit stream
+with ``sop``, ``eop``, ``eos``, ``err`` and ``pairs`` = 0.
 Later segments go on. A stream that arrives with ``err`` on its last flit (a segment
 abandoned upstream) is closed downstream the same way.
+
+An errored segment's entry goes once the merge has closed the segment and the last flit of
+a chunk of its neighbor stream with ``eos`` has arrived, kept, dropped or discarded. The
+sequence in that chunk's header plays no part, since a failed chunk's header may itself be
+wrong. The neighbor sent the ``eos`` under a grant, so it holds grants for the rest of the
+stream, but chunks that the ``eos`` overtook may still arrive after the entry has gone.
+The lane therefore marks the number with the stream's generation, and discards a chunk of
+that number and generation without a count while the mark holds. The mark holds until the
+first chunk of a segment that is open on the number with the other generation arrives,
+until a segment opens on the number with the same generation, or until a flush. After that
+such a chunk is counted as above. A segment that opens on a marked number has its grant
+sent again every 11 cycles until its first chunk arrives, because the neighbor ignores
+grants of the new generation while it still sends the old stream. An errored segment
+whose neighbor stream never ends holds its entry until a flush.
+
+For example, with four credits, segment A on number 5 fails when a copy of its chunk 0
+arrives after the merge has read chunk 0. Chunk 3 with ``eos`` arrives next, and once the
+merge has closed A its entry goes. The next use of number 5 (B, generation 1) opens and is
+granted, and the grant is repeated. A's chunks 1 and 2 arrive later and are discarded
+without a count. Once the neighbor has sent them it takes B's grant, and B's first chunk
+ends the repeats and the mark. ``NBR_DROPS`` counts the copy alone.
+
+If the next neighbor stream of a marked number has the same generation, which happens when
+a first-hop use of the number came in between, its chunks can't be told from late ones. A
+segment with the mark's generation therefore opens only once the errored entry's count of
+expected chunks has run out. The count adds each grant of the errored segment and takes off
+each of its arriving chunks, except a repeat of a chunk held in the granted window, the
+sequence of its ``eos`` chunk bounds it, and late chunks under the mark count it down. It
+rests on the sequences in the stream's headers, so where one of them was wrong such a
+segment can wait until a flush, or open while a late chunk is still to come and take that
+chunk as one of its own.
 
 A neighbor flit without ``sop`` outside a chunk cannot be attributed to a segment. The
 lane counts it once in ``NBR_DROPS`` and enters the link-error state: it drops every
