@@ -75,6 +75,7 @@ module tb_lane_cases #(
     int header_seq[int];
     int bad_flit[int];
     int wait_limit[int];
+    int header_edge[int];
 
     // local: the first flit not before edge local_start
     int local_start = 0;
@@ -249,6 +250,9 @@ module tb_lane_cases #(
         end
         if (side_sop(flit.side) && tx_segment.header_seq.exists(tx_place)) begin
           flit.side[SIDE_SEQ_LSB +: SEQ_W] = SEQ_W'(tx_segment.header_seq[tx_place]);
+        end
+        if (side_sop(flit.side)) begin
+          tx_segment.header_edge[tx_place] = cycle + 1;
         end
         nbr_in_valid <= 1'b1;
         nbr_in_side <= flit.side;
@@ -864,6 +868,50 @@ module tb_lane_cases #(
     expect_failed_reuse(a, b);
   endtask
 
+  // Segment A with three chunks fails before its eos: chunk 0 arrives first with pairs 5 on its
+  // header (dropped, counted), so the lane grants one further, then chunk 2 with eos (discarded,
+  // granted one further again), and chunk 1 150 cycles later, after A's entry has gone. A
+  // first-hop use of the number comes between A and B, so B has A's generation and must wait
+  // for chunk 1. Every number gets its own round because the count is kept per number. In the
+  // second round of each number the first-hop use holds back its header to edge 400, so chunk
+  // 1 arrives while no segment is open on the number.
+  task automatic case_error_before_eos_same_gen();
+    int numbers[4] = '{0, 9, 14, 15};
+    for (int round = 0; round < 8; round++) begin
+      segment_c a;
+      segment_c b;
+      segment_c hop;
+      int number;
+      bit idle;
+      number = numbers[round % 4];
+      idle = round >= 4;
+      lane_reset($sformatf("error_before_eos_same_gen %0d%s", number, idle ? " idle" : ""));
+      a = new_segment("A", number, 1'b0, 30, 2 * CHUNK_PAIRS + 40);
+      a.send_order = {0, 2, 1};
+      a.send_gap = {0, 0, 150};
+      a.bad_chunk = 0;
+      a.expect_err = 1'b1;
+      add_segment(a);
+      hop = new_segment("first-hop use", number, 1'b1, 4, 0, 1'b1);
+      if (idle) begin
+        hop.local_start = 400;
+      end
+      add_segment(hop);
+      b = new_segment("B", number, 1'b0, 30, 60);
+      add_segment(b);
+      add_segment(new_segment("C", (number + 1) % 16, 1'b0, 30, 30));
+      wait_done(3000);
+      expect_counters(1, 0, 1, 4);
+      expect_failed_reuse(a, b);
+
+      // B's grant before chunk 1 was taken would let B claim A's late chunk
+      if (a.header_edge.exists(2) && b.first_grant_edge >= 0 && b.first_grant_edge <= a.header_edge[2]) begin
+        fail($sformatf("segment B granted at edge %0d, A's late chunk 1 taken at edge %0d", b.first_grant_edge,
+                       a.header_edge[2]));
+      end
+    end
+  endtask
+
   task automatic run_case(string name);
     int errors_before;
     errors_before = errors;
@@ -879,6 +927,7 @@ module tb_lane_cases #(
       "eos_bad_pairs": case_eos_bad_pairs();
       "discard_wrong_seq": case_discard_wrong_seq();
       "early_eos_same_gen": case_early_eos_same_gen();
+      "error_before_eos_same_gen": case_error_before_eos_same_gen();
       default: fail($sformatf("unknown case %s", name));
     endcase
     if (errors == errors_before) begin
@@ -894,7 +943,7 @@ module tb_lane_cases #(
     bit listed;
     names = {"reuse_grant", "longest_stream", "bist_header", "early_eos", "seq_above_window",
              "copy_after_window", "eos_wrong_seq", "repeat_held", "eos_bad_pairs", "discard_wrong_seq",
-             "early_eos_same_gen"};
+             "early_eos_same_gen", "error_before_eos_same_gen"};
     trace = $test$plusargs("trace");
     if (!$value$plusargs("case=%s", only)) begin
       only = "";
