@@ -17,12 +17,15 @@ const
   ERROR_DRAIN    : true;
   FAILING_GRANT  : true;
   RESET_QUIET    : true;
-  -- an errored entry waits for every chunk up to its eos, not only the eos
-  DRAIN_TO_LAST  : true;
-  DRAIN_CHECK    : true;
+  -- an errored entry goes at its eos, not when a count of the chunks owed to it runs out
+  EOS_RELEASE    : true;
+  LATE_MARK      : true;
+  GRANT_RESEND   : true;
 
   -- faults injected, each at most once per run
   ALLOW_BAD_HEADER : true;
+  -- the bad header may read as any sequence
+  ALLOW_BAD_SEQ    : true;
   ALLOW_LINK_ERROR : true;
   ALLOW_RESET      : true;
 
@@ -33,7 +36,9 @@ type
   Gen          : 0..1;
   Seq          : 0..SEQ_MAX;
   Limit        : -1..SEQ_MAX;
+  Length       : 0..SEQ_MAX+1;
   ChunkCount   : 0..MAX_CHUNKS;
+  ChunkIndex   : 0..MAX_CHUNKS-1;
   SlotIndex    : scalarset(SLOTS);
   Epoch        : 0..EPOCHS-1;
 
@@ -71,11 +76,12 @@ type
     merged     : ChunkCount;
     granted    : Limit;
     eos_seen   : boolean;
-    length     : ChunkCount;
+    length     : Length;
     arrived    : ChunkCount;
     local_done : boolean;
     pending    : boolean;
     passed     : boolean;
+    resend     : boolean;
   end;
 
   SlotState : enum { Free, Reserved, Full };
@@ -94,7 +100,7 @@ var
   up_segment : SegmentCount;
   up_started : boolean;
   up_length  : ChunkCount;
-  up_next    : ChunkCount;
+  up_sent    : array [ChunkIndex] of boolean;
   up_limit   : array [Number] of Limit;
   up_epoch   : Epoch;
 
@@ -115,6 +121,8 @@ var
   link_error  : boolean;
   quiet       : boolean;
   epoch       : Epoch;
+  late        : array [Number] of boolean;
+  late_gen    : array [Number] of Gen;
 
   -- fault budget and ghost state for the checks
   bad_header_left : boolean;
@@ -137,6 +145,29 @@ end;
 function gen_match(a : Gen; b : Gen) : boolean;
 begin
   return !USE_GENERATION | a = b;
+end;
+
+-- an empty stream is one chunk, sequence 0
+function chunk_total(length : ChunkCount) : ChunkCount;
+begin
+  if length = 0 then
+    return 1;
+  else
+    return length;
+  endif;
+end;
+
+-- lowest sequence of the upstream's current stream not sent yet
+function up_low() : ChunkCount;
+var low : ChunkCount;
+begin
+  low := MAX_CHUNKS;
+  for q : ChunkIndex do
+    if low = MAX_CHUNKS & q < chunk_total(up_length) & !up_sent[q] then
+      low := q;
+    endif;
+  end;
+  return low;
 end;
 
 function outstanding(n : Number) : 0..SLOTS;
@@ -188,6 +219,21 @@ begin
   entry[n].state := Idle;
 end;
 
+procedure clear_mark(n : Number);
+begin
+  late[n] := false;
+  undefine late_gen[n];
+end;
+
+procedure clear_upstream_stream();
+begin
+  up_started := false;
+  undefine up_length;
+  for q : ChunkIndex do
+    up_sent[q] := false;
+  end;
+end;
+
 procedure push_credit(m : Message);
 begin
   assert credit_count < CREDIT_DEPTH "credit path full";
@@ -210,6 +256,9 @@ procedure fail_segment(n : Number);
 begin
   entry[n].state := Failed;
   undefine entry[n].merged;
+  if EOS_RELEASE then
+    undefine entry[n].length;
+  endif;
   failed[entry[n].segment] := true;
   for k : SlotIndex do
     if slot[k].state != Free & slot[k].number = n then
@@ -218,34 +267,51 @@ begin
   end;
 end;
 
--- every chunk of an errored stream has arrived, or with the old rule its eos
+-- Without EOS_RELEASE the entry also waits until as many chunks have arrived as the eos
+-- header's sequence says, which is the count of chunks owed cut at the eos.
 function drained(n : Number) : boolean;
 begin
-  return entry[n].eos_seen & (!DRAIN_TO_LAST | entry[n].arrived = entry[n].length);
+  return entry[n].eos_seen & (EOS_RELEASE | entry[n].arrived >= entry[n].length);
+end;
+
+-- the number keeps the stream's generation, so that chunks the eos overtook go uncounted
+procedure release_errored(n : Number);
+var gen : Gen;
+begin
+  gen := entry[n].gen;
+  clear_entry(n);
+  if LATE_MARK then
+    late[n] := true;
+    late_gen[n] := gen;
+  endif;
 end;
 
 -- a chunk of a known segment dropped by the checks, or discarded because the segment failed
-procedure drop_chunk(n : Number; c : Chunk);
+procedure drop_chunk(n : Number; c : Chunk; repeat : boolean);
 var was_failed : boolean;
 begin
   was_failed := entry[n].state = Failed;
   if entry[n].state = Open then
     fail_segment(n);
   endif;
-  entry[n].arrived := entry[n].arrived + 1;
+  if !EOS_RELEASE & !repeat then
+    entry[n].arrived := entry[n].arrived + 1;
+  endif;
 
   -- The lane also counts the eos chunk, but cancels that grant when the eos arrives.
   if c.eos then
     entry[n].eos_seen := true;
-    entry[n].length := c.seq + 1;
     entry[n].pending := false;
+    if !EOS_RELEASE then
+      entry[n].length := c.seq + 1;
+    endif;
   elsif ERROR_DRAIN & !entry[n].eos_seen & (was_failed | FAILING_GRANT) then
     assert entry[n].granted < SEQ_MAX "credit beyond the longest stream";
     entry[n].granted := entry[n].granted + 1;
     entry[n].pending := true;
   endif;
   if entry[n].passed & drained(n) then
-    clear_entry(n);
+    release_errored(n);
   endif;
 end;
 
@@ -262,6 +328,7 @@ begin
 
   for n : Number do
     clear_entry(n);
+    clear_mark(n);
   end;
   for k : SlotIndex do
     free_slot(k);
@@ -292,9 +359,7 @@ end;
 startstate "idle link"
 begin
   up_segment := 0;
-  up_started := false;
-  undefine up_length;
-  undefine up_next;
+  clear_upstream_stream();
   for n : Number do
     up_limit[n] := -1;
   end;
@@ -307,6 +372,7 @@ begin
 
   for n : Number do
     clear_entry(n);
+    clear_mark(n);
   end;
   for k : SlotIndex do
     free_slot(k);
@@ -335,15 +401,17 @@ ruleset length : ChunkCount do
   begin
     up_started := true;
     up_length := length;
-    up_next := 0;
   end;
 end;
 
-ruleset fault : Fault do
+-- the chunks of a stream go in any order that the limit allows
+ruleset q : ChunkIndex; fault : Fault do
   rule "upstream sends chunk"
     up_started
+    & q < chunk_total(up_length)
+    & !up_sent[q]
     & link_count < LINK_DEPTH
-    & up_limit[number_of(up_segment)] >= up_next
+    & up_limit[number_of(up_segment)] >= q
     & (fault = Good
        | (fault = BadHeader & bad_header_left)
        | (fault = Unreadable & link_error_left))
@@ -352,9 +420,9 @@ ruleset fault : Fault do
   begin
     c.number := number_of(up_segment);
     c.gen := gen_of(up_segment);
-    c.seq := up_next;
+    c.seq := q;
     c.empty := up_length = 0;
-    c.eos := up_length = 0 | up_next = up_length - 1;
+    c.eos := q = chunk_total(up_length) - 1;
     c.fault := fault;
     c.segment := up_segment;
     c.epoch := up_epoch;
@@ -367,15 +435,12 @@ ruleset fault : Fault do
       link_error_left := false;
     endif;
 
-    -- credits of a finished segment are dropped with it
-    if c.eos then
+    -- credits of a finished stream are dropped with it
+    up_sent[q] := true;
+    if up_low() = MAX_CHUNKS then
       up_limit[c.number] := -1;
       up_segment := up_segment + 1;
-      up_started := false;
-      undefine up_length;
-      undefine up_next;
-    else
-      up_next := up_next + 1;
+      clear_upstream_stream();
     endif;
   end;
 end;
@@ -400,9 +465,7 @@ begin
       up_limit[n] := -1;
     end;
     up_segment := m.restart;
-    up_started := false;
-    undefine up_length;
-    undefine up_next;
+    clear_upstream_stream();
     up_epoch := m.epoch;
   else
     w := up_segment_on(m.number);
@@ -441,18 +504,6 @@ ruleset i : 0..CREDIT_DEPTH-2 do
   end;
 end;
 
--- chunk link: the chunks of one segment may arrive in any order
-
-rule "chunk overtakes an older one of its segment"
-  link_count = LINK_DEPTH & link[0].segment = link[1].segment & link[0].epoch = link[1].epoch
-==>
-var c : Chunk;
-begin
-  c := link[0];
-  link[0] := link[1];
-  link[1] := c;
-end;
-
 -- this lane
 
 rule "local header opens segment"
@@ -469,10 +520,20 @@ begin
   entry[n].merged := 0;
   entry[n].granted := -1;
   entry[n].eos_seen := false;
-  entry[n].arrived := 0;
   entry[n].local_done := false;
   entry[n].pending := false;
   entry[n].passed := false;
+  if !EOS_RELEASE then
+    entry[n].arrived := 0;
+  endif;
+
+  -- While the neighbor still sends the errored stream it ignores this generation's grants.
+  -- A use with the mark's generation clears it, since its chunks can't be told apart.
+  entry[n].resend := GRANT_RESEND & late[n];
+  if late[n] & late_gen[n] = entry[n].gen then
+    clear_mark(n);
+  endif;
+
   order[order_count] := n;
   order_count := order_count + 1;
   loc_next := loc_next + 1;
@@ -514,85 +575,126 @@ ruleset n : Number do
   end;
 end;
 
-rule "chunk arrives at lane"
-  link_count > 0
-==>
-var c : Chunk;
-var n : Number;
-var known : boolean;
-var found : boolean;
-var target : SlotIndex;
-begin
-  c := link[0];
-  for i : 0..LINK_DEPTH-2 do
-    if i + 1 < link_count then
-      link[i] := link[i+1];
-    endif;
+-- the lane's 11-cycle timer, which may fire at any time here
+ruleset n : Number do
+  rule "lane sends grant again"
+    entry[n].state = Open
+    & entry[n].resend
+    & !entry[n].eos_seen
+    & entry[n].granted >= 0
+    & !link_error
+    & !quiet
+    & credit_count < CREDIT_DEPTH
+  ==>
+  begin
+    send_grant(n);
   end;
-  undefine link[link_count-1];
-  link_count := link_count - 1;
-  n := c.number;
-  known := entry[n].state != Idle & gen_match(entry[n].gen, c.gen);
+end;
 
-  found := false;
-  if known & entry[n].state = Open then
-    for k : SlotIndex do
-      if slot[k].state = Reserved & slot[k].number = n & slot[k].seq = c.seq then
-        assert !found "two slots reserved for one chunk";
-        found := true;
-        target := k;
+-- A bad header may read as any sequence, above the window or that of a chunk already
+-- merged. It is chosen on arrival, so that the link holds one copy of the chunk.
+ruleset header_seq : Seq do
+  rule "chunk arrives at lane"
+    link_count > 0
+    & (header_seq = link[0].seq | (ALLOW_BAD_SEQ & link[0].fault = BadHeader))
+  ==>
+  var c : Chunk;
+  var n : Number;
+  var known : boolean;
+  var found : boolean;
+  var repeat : boolean;
+  var target : SlotIndex;
+  begin
+    c := link[0];
+    c.seq := header_seq;
+    for i : 0..LINK_DEPTH-2 do
+      if i + 1 < link_count then
+        link[i] := link[i+1];
       endif;
     end;
-  endif;
+    undefine link[link_count-1];
+    link_count := link_count - 1;
+    n := c.number;
+    known := entry[n].state != Idle & gen_match(entry[n].gen, c.gen);
 
-  if link_error | quiet then
-    -- dropped until the flush or the end of the quiet window
+    -- a failed chunk naming a held one is not counted as arrived by the owed count
+    repeat := !EOS_RELEASE & known & entry[n].state = Open
+      & exists k : SlotIndex do
+          slot[k].state = Full & slot[k].number = n & slot[k].seq = c.seq
+        endexists;
 
-  elsif c.epoch != epoch then
-    error "chunk from before the reset reaches the tracker";
-
-  elsif c.fault = Unreadable then
-    link_error := true;
-
-  elsif c.fault = BadHeader | (known & entry[n].state = Failed) then
-    if known then
-      drop_chunk(n, c);
-    endif;
-
-  elsif found then
-    entry[n].arrived := entry[n].arrived + 1;
-    if c.empty then
-      free_slot(target);
-    else
-      slot[target].state := Full;
-      slot[target].segment := c.segment;
-      slot[target].epoch := c.epoch;
-    endif;
-
-    -- last flit: stop granting, return the unused slots
-    if c.eos then
-      entry[n].eos_seen := true;
-      if c.empty then
-        entry[n].length := 0;
-      else
-        entry[n].length := c.seq + 1;
-      endif;
+    found := false;
+    if known & entry[n].state = Open then
       for k : SlotIndex do
-        if slot[k].state = Reserved & slot[k].number = n & slot[k].seq > c.seq then
-          free_slot(k);
+        if slot[k].state = Reserved & slot[k].number = n & slot[k].seq = c.seq then
+          assert !found "two slots reserved for one chunk";
+          found := true;
+          target := k;
         endif;
       end;
     endif;
 
-  else
-    -- only a chunk of a segment already in error may arrive uncredited, and its entry is
-    -- still there to discard it without a count
-    assert failed[c.segment] "uncredited chunk";
-    assert known | !DRAIN_CHECK "late chunk of an errored stream counted";
-    if known then
-      drop_chunk(n, c);
+    if link_error | quiet then
+      -- dropped until the flush or the end of the quiet window
+
+    elsif c.epoch != epoch then
+      error "chunk from before the reset reaches the tracker";
+
+    elsif c.fault = Unreadable then
+      link_error := true;
+
+    elsif c.fault = BadHeader | (known & entry[n].state = Failed) then
+      if known then
+        drop_chunk(n, c, repeat);
+      endif;
+
+    elsif found then
+      if !EOS_RELEASE then
+        entry[n].arrived := entry[n].arrived + 1;
+      endif;
+      if c.empty then
+        free_slot(target);
+      else
+        slot[target].state := Full;
+        slot[target].segment := c.segment;
+        slot[target].epoch := c.epoch;
+      endif;
+
+      -- last flit: stop granting, return the unused slots
+      if c.eos then
+        entry[n].eos_seen := true;
+        if c.empty then
+          entry[n].length := 0;
+        else
+          entry[n].length := c.seq + 1;
+        endif;
+        for k : SlotIndex do
+          if slot[k].state = Reserved & slot[k].number = n & slot[k].seq > c.seq then
+            free_slot(k);
+          endif;
+        end;
+      endif;
+
+    else
+      -- Only a chunk of an errored stream may come uncredited. Once its entry has gone,
+      -- the late mark must still hold its generation, or the chunk is counted.
+      assert failed[c.segment] "uncredited chunk";
+      if known then
+        drop_chunk(n, c, false);
+      else
+        assert late[n] & gen_match(late_gen[n], c.gen) "late chunk of an errored stream counted";
+      endif;
     endif;
-  endif;
+
+    -- The segment's first chunk, whatever its check, stops the repeats of its grant and shows
+    -- that the neighbor has left the number's previous stream.
+    if known & !link_error & !quiet & c.epoch = epoch & entry[n].state != Idle then
+      entry[n].resend := false;
+      if late[n] & late_gen[n] != entry[n].gen then
+        clear_mark(n);
+      endif;
+    endif;
+  end;
 end;
 
 rule "merge reads neighbor chunk"
@@ -626,7 +728,7 @@ begin
 end;
 
 -- An errored segment closes downstream at once, but with ERROR_DRAIN its entry stays
--- until the neighbor eos, so that the rest of its stream is still counted.
+-- until the neighbor eos, so that the rest of its stream is still granted.
 rule "segment closes"
   order_count > 0
   & entry[order[0]].local_done
@@ -641,6 +743,8 @@ begin
   assert outstanding(n) = 0 "segment closes holding slots";
   if entry[n].state = Failed & ERROR_DRAIN & !drained(n) then
     entry[n].passed := true;
+  elsif entry[n].state = Failed then
+    release_errored(n);
   else
     clear_entry(n);
   endif;
@@ -705,20 +809,20 @@ invariant "merge in sequence"
 invariant "errored stream goes on"
   link_error | quiet | reset_in_flight() | up_epoch != epoch
   | up_segment = SEGMENTS | !up_started | !failed[up_segment]
-  | up_limit[number_of(up_segment)] >= up_next
+  | up_limit[number_of(up_segment)] >= up_low()
   | (exists i : 0..LINK_DEPTH-1 do
        i < link_count & link[i].segment = up_segment
      endexists)
   | (entry[number_of(up_segment)].state = Failed
      & entry[number_of(up_segment)].segment = up_segment
      & entry[number_of(up_segment)].pending
-     & entry[number_of(up_segment)].granted >= up_next)
+     & entry[number_of(up_segment)].granted >= up_low())
   | (exists i : 0..CREDIT_DEPTH-1 do
        i < credit_count
        & credit[i].kind = Grant
        & credit[i].number = number_of(up_segment)
        & gen_match(credit[i].gen, gen_of(up_segment))
-       & credit[i].limit >= up_next
+       & credit[i].limit >= up_low()
      endexists);
 
 -- every chunk the upstream may still send has a reserved slot, unless its segment failed
@@ -729,7 +833,8 @@ invariant "no overrun"
       | failed[up_segment_on(n)]
       | forall q : Seq do
           q > up_limit[n]
-          | (up_segment_on(n) = up_segment & up_started & (q < up_next | q >= up_length))
+          | (up_segment_on(n) = up_segment & up_started
+             & (q >= chunk_total(up_length) | up_sent[q]))
           | (entry[n].state = Open
              & entry[n].segment = up_segment_on(n)
              & exists k : SlotIndex do

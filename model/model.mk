@@ -12,17 +12,17 @@ MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 
 # Each run names its model, the constants it overrides and its expected outcome:
-# "pass", or the message of the counterexample that the old rule must produce.
+# "pass", or the message of the counterexample that a rule with one part off must produce.
 credit_link_MODEL := credit_link
 credit_link_SET :=
 credit_link_EXPECT := pass
 
 credit_link_stop_MODEL := credit_link
-credit_link_stop_SET := ERROR_DRAIN=false DRAIN_CHECK=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_stop_SET := ERROR_DRAIN=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
 credit_link_stop_EXPECT := invariant "errored stream goes on" failed
 
 credit_link_nofailgrant_MODEL := credit_link
-credit_link_nofailgrant_SET := FAILING_GRANT=false DRAIN_CHECK=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_nofailgrant_SET := FAILING_GRANT=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
 credit_link_nofailgrant_EXPECT := invariant "errored stream goes on" failed
 
 credit_link_nogen_MODEL := credit_link
@@ -33,9 +33,25 @@ credit_link_noquiet_MODEL := credit_link
 credit_link_noquiet_SET := RESET_QUIET=false ALLOW_BAD_HEADER=false ALLOW_LINK_ERROR=false
 credit_link_noquiet_EXPECT := chunk from before the reset reaches the tracker
 
-credit_link_draineos_MODEL := credit_link
-credit_link_draineos_SET := DRAIN_TO_LAST=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
-credit_link_draineos_EXPECT := late chunk of an errored stream counted
+credit_link_nomark_MODEL := credit_link
+credit_link_nomark_SET := LATE_MARK=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_nomark_EXPECT := late chunk of an errored stream counted
+
+credit_link_noresend_MODEL := credit_link
+credit_link_noresend_SET := GRANT_RESEND=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_noresend_EXPECT := liveness property "every segment closes" violated
+
+credit_link_countmark_MODEL := credit_link
+credit_link_countmark_SET := EOS_RELEASE=false SEGMENTS=1 ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_countmark_EXPECT := liveness property "every segment closes" violated
+
+credit_link_count_MODEL := credit_link
+credit_link_count_SET := EOS_RELEASE=false LATE_MARK=false GRANT_RESEND=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_count_EXPECT := late chunk of an errored stream counted
+
+credit_link_countsent_MODEL := credit_link
+credit_link_countsent_SET := EOS_RELEASE=false LATE_MARK=false GRANT_RESEND=false ALLOW_BAD_SEQ=false ALLOW_RESET=false ALLOW_LINK_ERROR=false
+credit_link_countsent_EXPECT := pass
 
 window_pipe_MODEL := window_pipe
 window_pipe_SET :=
@@ -53,7 +69,8 @@ window_pipe_onecycle_MODEL := window_pipe
 window_pipe_onecycle_SET := CREDIT_CYCLES=1
 window_pipe_onecycle_EXPECT := invariant "credit leaves within two cycles" failed
 
-MODEL_RUNS := credit_link credit_link_stop credit_link_nofailgrant credit_link_nogen credit_link_noquiet credit_link_draineos \
+MODEL_RUNS := credit_link credit_link_stop credit_link_nofailgrant credit_link_nogen credit_link_noquiet \
+              credit_link_nomark credit_link_noresend credit_link_count credit_link_countmark credit_link_countsent \
               window_pipe window_pipe_noheaderbypass window_pipe_nocreditbypass window_pipe_onecycle
 
 model_name  = $(firstword $(subst =, ,$(1)))
