@@ -248,9 +248,11 @@ specification.
        its grant repeated until its first chunk arrives. Only a next use with the same
        generation (a first-hop use in between) waits for the count of expected chunks,
        which still rests on the headers.
-     - Lane unit tests ``early_eos``, ``early_eos_same_gen``, ``seq_above_window``,
-       ``copy_after_window``, ``eos_wrong_seq``, ``repeat_held``, ``eos_bad_pairs`` and
-       ``discard_wrong_seq``; the credit-link model with chunks that overtake.
+     - Lane unit tests ``early_eos``, ``early_eos_same_gen``,
+       ``error_before_eos_same_gen``, ``seq_above_window``, ``copy_after_window``,
+       ``eos_wrong_seq``, ``repeat_held``, ``eos_bad_pairs`` and ``discard_wrong_seq``; the
+       credit-link model with chunks sent in any order and wrong sequences (runs
+       ``credit_link``, ``credit_link_nomark`` and ``credit_link_noresend``).
    * - D10
      - The shift constraints timed chain 23's scan pins on ``clk``, so with the false hold
        paths between the clocks their hold checks in shift were empty.

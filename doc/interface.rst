@@ -461,7 +461,8 @@ BIST
 idle: no open segment, the staging memory empty and no BIST running. Otherwise it is
 refused and ``STATUS.bist_refused`` is set. A start written together with a flush is
 judged on the lane as it was before the flush. While BIST runs, the lane grants no credit, arriving
-neighbor and local chunks are dropped and counted, and ``STATUS.bist_busy`` is 1. At the
+neighbor and local chunks are dropped and counted (a late chunk under a number's mark is
+not counted, as in Errors), and ``STATUS.bist_busy`` is 1. At the
 end ``STATUS.bist_done`` is set, with ``STATUS.bist_fail`` and ``BIST_FAIL`` giving the
 failing banks. The SRAM contents are lost.
 

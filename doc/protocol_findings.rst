@@ -67,17 +67,26 @@ is open, the segment enters the error state:
    and the stream's ``eos`` cancels a grant that has not left yet.
 4. When the segment is the merge's oldest, the merge discards what is left of
    both streams and the packer sends it downstream with ``err`` set.
-5. The tracker entry stays until the stream's ``eos`` is seen and every chunk
-   below it has arrived to its last flit, kept, dropped or discarded, also
-   when the ``eos`` comes on a dropped chunk or ahead of earlier chunks, so
-   that every chunk of the stream is still taken by its own entry and a late
-   one is discarded without a count. The lane reads ``eos`` and ``eop`` of a
-   dropped chunk's flits for this purpose, and keeps the number of chunks that
-   it has granted and not yet seen. A later use of the segment number waits at
-   the local link until the entry is free. ``credit_link.m`` lets a chunk
-   overtake an older one of its own segment and checks this (assertion "late
-   chunk of an errored stream counted"); the run ``credit_link_draineos``,
-   which frees the entry at the ``eos``, fails it.
+5. The tracker entry goes once the merge has closed the segment and a chunk
+   of the stream with ``eos`` has arrived to its last flit, kept, dropped or
+   discarded, whatever sequence its header reads. The upstream lane sent the
+   ``eos`` under a grant and its limit only grows, so it holds grants for the
+   rest of the stream. Chunks that the ``eos`` overtook can still arrive, so
+   the number keeps a mark with the stream's generation, and such a chunk is
+   discarded without a count. The first chunk of the number's next stream, of
+   the other generation, clears the mark. A segment that opens on a marked
+   number has its grant sent again every 11 cycles until its first chunk
+   arrives, because the upstream lane ignores grants of the new generation
+   while it still sends the old stream. No sequence in a failed chunk's
+   header takes part, since it may itself be wrong. ``credit_link.m`` lets the
+   upstream lane
+   send a stream's chunks in any order and a bad header carry any sequence,
+   and checks that a chunk of an errored stream that finds no entry finds the
+   mark (assertion "late chunk of an errored stream counted"). The runs
+   ``credit_link_nomark``, ``credit_link_noresend`` and ``credit_link_count``
+   show that the mark, the repeated grant and the release at the ``eos`` are
+   each needed. A next use with the same generation, after a first-hop use of
+   the number at this lane, is left out of the models (see below).
 
 For example, with two credits a segment of five chunks has sequences 0 and 1
 granted, chunk 0 is merged and sequence 2 granted for its slot, and chunk 1
@@ -201,45 +210,49 @@ west-edge output register it reaches the pins within the six-cycle bound.
 Where the RTL differs from the models
 -------------------------------------
 
-The lane RTL settled four points differently from the models as they were
+The lane RTL settled five points differently from the models as they were
 first written, and the interface specification follows the RTL. The first
-is now in both models. The other three were not model-checked and are
-covered by the lane's unit tests (``tests/unit/control``) and the top bench
-only.
+is now in both models and the second in the message model. The others were
+not model-checked and are covered by the lane's unit tests
+(``tests/unit/control``) and the top bench only.
 
 1. An errored segment is granted one chunk further for each dropped or
    discarded chunk, instead of a single grant of sequence 4095 (section Errors
-   above). Both models now follow the RTL here, and the single grant is no
-   longer modeled. The message model also checks that the upstream lane can
-   always go on with an errored stream, and the models pass:
+   above), and its entry goes as item 5 of Errors says. Both models follow the
+   RTL here. The message model also checks that the upstream lane can always
+   go on with an errored stream. ``make model`` with four threads gave:
 
-   =========================  =====================================  =========  =======
-   run                        rule                                   states     seconds
-   =========================  =====================================  =========  =======
-   credit_link                per-chunk grants, entry kept to eos    4,140,464  141.7
-                              and every earlier chunk
-   credit_link_nofailgrant    no grant for the chunk that failed     277        0.0
-   credit_link_draineos       entry freed at the eos                 14,633     0.7
-   window_pipe                per-chunk grants in the credit unit    42,464     9.1
-   =========================  =====================================  =========  =======
+   ===========================  =====================================  =========  =======
+   run                          rule                                   states     seconds
+   ===========================  =====================================  =========  =======
+   credit_link                  per-chunk grants, entry freed at the   4,795,785  174.8
+                                ``eos``, mark and repeated grant
+   credit_link_nofailgrant      no grant for the chunk that failed     277        0.0
+   credit_link_nomark           no mark on the number                  10,379     0.4
+   credit_link_noresend         no repeated grant                      502,369    40.3
+   credit_link_count            entry kept by the count of chunks      12,978     0.4
+                                owed, no mark, no repeated grant
+   credit_link_countmark        the count with mark and repeated       3,282      0.2
+                                grant
+   credit_link_countsent        the count, with no wrong sequence      488,872    18.3
+   window_pipe                  per-chunk grants in the credit unit    42,464     7.9
+   ===========================  =====================================  =========  =======
 
-   The two passing runs found no error, ``credit_link_nofailgrant`` gives
-   case F below and ``credit_link_draineos`` the late chunk of item 5 in
-   Errors. The times are for two threads, but those of ``credit_link`` and
-   ``credit_link_draineos``, which come from the run with chunks that
-   overtake, for four (Protocol models). We read the tracker and the
-   credit unit against the model and found them to agree. The tracker counts
-   a dropped or discarded chunk only while its entry is open in the chunk's
-   generation and before the stream's ``eos``. A header that cuts a kept
-   chunk of the same segment counts twice in one cycle, once for each chunk.
-   The stream's ``eos`` clears a pending grant, and the entry is freed once
-   the ``eos`` and every earlier chunk have arrived and the merge has closed
-   the segment. The RTL also
-   counts the chunk that carries ``eos``, and clears that grant when the
-   ``eos`` flit arrives.
+   ``credit_link``, ``credit_link_countsent`` and ``window_pipe`` found no
+   error. ``credit_link_nofailgrant`` gives case F below,
+   ``credit_link_nomark`` and ``credit_link_count`` a late chunk that finds
+   neither entry nor mark, ``credit_link_noresend`` a next use that hangs
+   because its grants reached the upstream lane inside the old stream, and
+   ``credit_link_countmark`` an entry that never goes because the ``eos``
+   header read a wrong sequence. In the RTL, the tracker counts a dropped or
+   discarded chunk while its entry is open in the chunk's generation and
+   before the stream's ``eos``, and a header that cuts a kept chunk of the
+   same segment counts twice in one cycle, once for each chunk. The stream's
+   ``eos`` clears a pending grant when its flit arrives.
 2. Chunks of one segment are accepted in any order within the granted window,
-   since each reservation way is indexed by sequence. The models send them in
-   order, which the RTL also accepts.
+   since each reservation way is indexed by sequence. The message model's
+   upstream lane sends them in any order that its limit allows, the pipeline
+   model's in order.
 3. The tracker reads, checks and writes an entry in one cycle after the
    ingress register, so back-to-back headers of one segment (case D) need no
    bypass. The credit unit still reads through that write.
@@ -249,6 +262,13 @@ only.
    and 7 and 34 on the others, since the top's west-edge register and repeater
    stage each take a cycle each way. A flit without ``sop`` after the window
    puts the lane in link error.
+5. A next use of a marked number with the mark's generation, which follows a
+   first-hop use of the number at this lane, opens only once the errored
+   entry's count of expected chunks has run out, since its chunks can't be
+   told from late ones. The count rests on the headers of the errored stream
+   (interface specification, Errors). The models never reuse a number with
+   the same generation. The lane's unit cases ``early_eos_same_gen`` and
+   ``error_before_eos_same_gen`` cover it with true headers.
 
 The tracker's unit test also found a case that the models leave out: when a
 use of a segment number in between is a first-hop segment at this lane, the
