@@ -40,6 +40,7 @@ module sre_ingress
   output logic              hdr_discard,
   output logic              hdr_error,
   output logic              hdr_late,
+  output logic              hdr_head,
 
   output logic              end_valid,
   output logic              end_keep,
@@ -144,6 +145,7 @@ module sre_ingress
     assign hdr_error = head & open_match & !err_eff & !hdr_ok;
     // A late chunk of an errored stream whose entry has gone is not counted
     assign hdr_late = head & chk_late;
+    assign hdr_head = head;
     assign hdr_counted = head & !hdr_accept & !(hdr_discard & chk_granted) & !chk_late;
 
     // Chunk end of an open segment's chunk: a one-flit chunk ends with its header
@@ -372,6 +374,7 @@ module sre_ingress
     assign hdr_discard = 1'b0;
     assign hdr_error = 1'b0;
     assign hdr_late = 1'b0;
+    assign hdr_head = 1'b0;
     assign end_valid = 1'b0;
     assign end_keep = 1'b0;
     assign end_seg = '0;

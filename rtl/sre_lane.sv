@@ -80,6 +80,7 @@ module sre_lane
   logic             hdr_discard;
   logic             hdr_error;
   logic             hdr_late;
+  logic             hdr_head;
   logic             end_valid;
   logic             end_keep;
   logic [3:0]       end_seg;
@@ -201,6 +202,7 @@ module sre_lane
     .hdr_discard   (hdr_discard),
     .hdr_error     (hdr_error),
     .hdr_late      (hdr_late),
+    .hdr_head      (hdr_head),
     .end_valid     (end_valid),
     .end_keep      (end_keep),
     .end_seg       (end_seg),
@@ -252,6 +254,7 @@ module sre_lane
     .hdr_discard   (),
     .hdr_error     (),
     .hdr_late      (),
+    .hdr_head      (),
     .end_valid     (),
     .end_keep      (),
     .end_seg       (),
@@ -294,6 +297,7 @@ module sre_lane
     .hdr_discard    (hdr_discard),
     .hdr_error      (hdr_error),
     .hdr_late       (hdr_late),
+    .hdr_head       (hdr_head),
     .end_valid      (end_valid),
     .end_keep       (end_keep),
     .end_seg        (end_seg),

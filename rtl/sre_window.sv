@@ -39,6 +39,7 @@ module sre_window
   input  logic              hdr_discard,
   input  logic              hdr_error,
   input  logic              hdr_late,
+  input  logic              hdr_head,
 
   input  logic              end_valid,
   input  logic              end_keep,
@@ -679,9 +680,9 @@ module sre_window
     end
   end
 
-  // The last owed chunk is counted at its header, but the neighbor is still in that stream until
-  // the chunk's last flit. A chunk ends with end_valid or, when a header cuts it, with an abort
-  // on that header (index 0); a bad flit inside a chunk leaves it under way.
+  // A chunk of an open segment is under way from its header to its last flit, and an errored
+  // entry waits for it. It ends with end_valid or with the next header, whose chunk cuts it
+  // whatever segment that one names; a bad flit inside a chunk leaves it under way.
   logic hdr_event;
 
   assign hdr_event = hdr_accept | hdr_discard | hdr_error;
@@ -691,7 +692,7 @@ module sre_window
       tail_busy <= 1'b0;
     end else if (hdr_event && !end_valid) begin
       tail_busy <= 1'b1;
-    end else if (end_valid || (abort_valid && (end_index == '0))) begin
+    end else if (end_valid || (abort_valid && (end_index == '0)) || hdr_head) begin
       tail_busy <= 1'b0;
     end
   end

@@ -28,7 +28,7 @@ module tb_local;
     .chk_seg(), .chk_gen(), .chk_seq(),
     .chk_open(1'b0), .chk_err(1'b0), .chk_granted(1'b0), .chk_arrived(1'b0), .chk_late(1'b0),
     .chk_slot_valid(1'b0), .chk_slot(4'd0),
-    .hdr_accept(), .hdr_discard(), .hdr_error(), .hdr_late(),
+    .hdr_accept(), .hdr_discard(), .hdr_error(), .hdr_late(), .hdr_head(),
     .end_valid(), .end_keep(), .end_seg(), .end_gen(), .end_seq(), .end_slot(), .end_index(),
     .end_pairs(), .end_eos(), .end_err(),
     .abort_valid(), .abort_seg(), .abort_gen(), .abort_slot(), .abort_eos(),

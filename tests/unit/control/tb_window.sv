@@ -29,7 +29,7 @@ module tb_window;
   logic [3:0]       chk_slot, chk_seg;
   logic             chk_gen;
   logic [SEQ_W-1:0] chk_seq;
-  logic             hdr_accept, hdr_discard, hdr_error, hdr_late;
+  logic             hdr_accept, hdr_discard, hdr_error, hdr_late, hdr_head;
   logic             end_valid, end_keep, end_gen, end_eos, end_err;
   logic [3:0]       end_seg, end_slot, end_index;
   logic [SEQ_W-1:0] end_seq;
@@ -69,7 +69,7 @@ module tb_window;
     .chk_seg(chk_seg), .chk_gen(chk_gen), .chk_seq(chk_seq),
     .chk_open(chk_open), .chk_err(chk_err), .chk_granted(chk_granted), .chk_arrived(chk_arrived), .chk_late(chk_late),
     .chk_slot_valid(chk_slot_valid), .chk_slot(chk_slot),
-    .hdr_accept(hdr_accept), .hdr_discard(hdr_discard), .hdr_error(hdr_error), .hdr_late(hdr_late),
+    .hdr_accept(hdr_accept), .hdr_discard(hdr_discard), .hdr_error(hdr_error), .hdr_late(hdr_late), .hdr_head(hdr_head),
     .end_valid(end_valid), .end_keep(end_keep), .end_seg(end_seg), .end_gen(end_gen),
     .end_seq(end_seq), .end_slot(end_slot), .end_index(end_index), .end_pairs(end_pairs),
     .end_eos(end_eos), .end_err(end_err),
@@ -83,7 +83,7 @@ module tb_window;
     .chk_seg(chk_seg), .chk_gen(chk_gen), .chk_seq(chk_seq),
     .chk_open(chk_open), .chk_err(chk_err), .chk_granted(chk_granted), .chk_arrived(chk_arrived), .chk_late(chk_late),
     .chk_slot_valid(chk_slot_valid), .chk_slot(chk_slot),
-    .hdr_accept(hdr_accept), .hdr_discard(hdr_discard), .hdr_error(hdr_error), .hdr_late(hdr_late),
+    .hdr_accept(hdr_accept), .hdr_discard(hdr_discard), .hdr_error(hdr_error), .hdr_late(hdr_late), .hdr_head(hdr_head),
     .end_valid(end_valid), .end_keep(end_keep), .end_seg(end_seg), .end_gen(end_gen),
     .end_seq(end_seq), .end_slot(end_slot), .end_index(end_index), .end_pairs(end_pairs),
     .end_eos(end_eos), .end_err(end_err),
