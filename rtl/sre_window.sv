@@ -483,7 +483,7 @@ module sre_window
       // An errored stream's late chunks are the number's until its next stream is heard, or
       // until a use with the same generation opens once none is expected
       late_set[s] = release_entry[s] & ent_valid[s] & ent_err[s] & !ent_first[s];
-      late_clear[s] = (ev_heard[s] & (ent_gen[s] != late_gen[s]))
+      late_clear[s] = (ev_heard[s] & !ent_first[s] & (ent_gen[s] != late_gen[s]))
                     | (ev_open[s] & (stage_hdr.gen == late_gen[s]));
     end
   end
