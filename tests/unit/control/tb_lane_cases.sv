@@ -77,6 +77,11 @@ module tb_lane_cases #(
     int wait_limit[int];
     int header_edge[int];
 
+    // by place in send_order: a chunk cut after its first cut_flits flits by the header cut_by,
+    // which leaves in the next cycle whatever the credits
+    int cut_flits[int];
+    flit_t cut_by[int];
+
     // local: the first flit not before edge local_start
     int local_start = 0;
     int local_position = 0;
@@ -213,12 +218,25 @@ module tb_lane_cases #(
   int tx_chunk = 0;
   int tx_last_end = 0;
   bit tx_abandon = 1'b0;
+  flit_t tx_cut[$];
 
   always @(negedge clk) begin
     nbr_in_valid <= 1'b0;
     if (!rst_n || tx_abandon) begin
       tx_segment = null;
       tx_abandon = 1'b0;
+      tx_cut.delete();
+    end else if (tx_cut.size() != 0) begin
+      flit_t flit;
+      flit = tx_cut.pop_front();
+      nbr_in_valid <= 1'b1;
+      nbr_in_side <= flit.side;
+      nbr_in_data <= flit.data;
+      tx_last_end = cycle + 1;
+      if (trace) begin
+        $display("TRACE %0d neighbor cut by seg %0d gen %0d seq %0d", cycle + 1, side_seg(flit.side),
+                 side_gen(flit.side), side_seq(flit.side));
+      end
     end else begin
       if (tx_segment == null && neighbor_queue.size() != 0) begin
         segment_c sg;
@@ -236,6 +254,9 @@ module tb_lane_cases #(
           tx_chunk = c;
           tx_flit = sg.chunk_start[c];
           tx_end = tx_flit + sg.chunk_length[c];
+          if (sg.cut_flits.exists(sg.sent)) begin
+            tx_end = tx_flit + sg.cut_flits[sg.sent];
+          end
         end
       end
       if (tx_segment != null) begin
@@ -270,6 +291,9 @@ module tb_lane_cases #(
         end
         tx_flit++;
         if (tx_flit == tx_end) begin
+          if (tx_segment.cut_by.exists(tx_place)) begin
+            tx_cut.push_back(tx_segment.cut_by[tx_place]);
+          end
           tx_segment.sent++;
           tx_last_end = cycle + 1;
           if (tx_segment.sent == tx_segment.send_order.size()) begin
@@ -310,9 +334,10 @@ module tb_lane_cases #(
     end
   end
 
-  // Egress: four places, each back two cycles after its flit leaves
+  // Egress: four places, each back two cycles after its flit leaves, none while held
   int egress_start = 0;
   int egress_due[$];
+  bit egress_hold = 1'b0;
 
   always @(negedge clk) begin
     out_credit <= 1'b0;
@@ -320,7 +345,7 @@ module tb_lane_cases #(
       if (egress_start > 0) begin
         egress_start--;
         out_credit <= 1'b1;
-      end else if (egress_due.size() != 0 && egress_due[0] <= cycle) begin
+      end else if (!egress_hold && egress_due.size() != 0 && egress_due[0] <= cycle) begin
         void'(egress_due.pop_front());
         out_credit <= 1'b1;
       end
@@ -505,6 +530,7 @@ module tb_lane_cases #(
     neighbor_queue.delete();
     out_queue.delete();
     egress_due.delete();
+    egress_hold = 1'b0;
     for (int s = 0; s < 16; s++) begin
       limit[s] = -1;
       ignore_before[s] = 0;
@@ -912,6 +938,56 @@ module tb_lane_cases #(
     end
   endtask
 
+  // Segment Z on number 7 fills the egress, which is held, so the merge can't close A behind it.
+  // A on number 5 fails on its chunk 1 (eos, pairs 5 on its header, counted), then discards
+  // chunk 0, which a one-flit chunk cuts after three flits (counted): on number 11, which no
+  // segment uses, in the first round, and on number 5 with generation 1 in the second. No chunk
+  // of an open segment follows until B, the next use of number 5, is granted, so A's entry
+  // must go on the eos alone once the egress is let go.
+  task automatic case_cut_discard();
+    int cut_number[2] = '{11, 5};
+    foreach (cut_number[round]) begin
+      segment_c z;
+      segment_c a;
+      segment_c b;
+      int waited;
+      lane_reset($sformatf("cut_discard %0d", cut_number[round]));
+      csr_write(LREG_CONFIG, 32'd4);
+      egress_hold = 1'b1;
+      z = new_segment("Z", 7, 1'b0, 120, 2 * CHUNK_PAIRS);
+      add_segment(z);
+      a = new_segment("A", 5, 1'b0, 30, CHUNK_PAIRS + 40);
+      a.send_order = {1, 0};
+      a.send_gap = {0, 0};
+      a.bad_flit[0] = 0;
+      a.cut_flits[1] = 3;
+      a.cut_by[1].side = make_side(1'b1, 4'(cut_number[round]), 1'b1, '0, 1'b0, 1'b0, 1'b1, 1'b0, 3'd4);
+      a.cut_by[1].data = '0;
+      a.expect_err = 1'b1;
+      add_segment(a);
+      b = new_segment("B", 5, 1'b1, 30, 60);
+      add_segment(b);
+      add_segment(new_segment("C", 6, 1'b0, 30, 30));
+
+      // hold the egress until A's neighbor stream is over
+      waited = 0;
+      while (a.sent < 2 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      repeat (100) @(negedge clk);
+      if (a.sent < 2 || z.done) begin
+        fail($sformatf("egress let go with %0d of A's 2 chunks sent and Z %s", a.sent,
+                       z.done ? "complete" : "held"));
+      end
+      egress_hold = 1'b0;
+
+      wait_done(3000);
+      expect_counters(2, 0, 1, 4);
+      expect_failed_reuse(a, b);
+    end
+  endtask
+
   task automatic run_case(string name);
     int errors_before;
     errors_before = errors;
@@ -928,6 +1004,7 @@ module tb_lane_cases #(
       "discard_wrong_seq": case_discard_wrong_seq();
       "early_eos_same_gen": case_early_eos_same_gen();
       "error_before_eos_same_gen": case_error_before_eos_same_gen();
+      "cut_discard": case_cut_discard();
       default: fail($sformatf("unknown case %s", name));
     endcase
     if (errors == errors_before) begin
@@ -943,7 +1020,7 @@ module tb_lane_cases #(
     bit listed;
     names = {"reuse_grant", "longest_stream", "bist_header", "early_eos", "seq_above_window",
              "copy_after_window", "eos_wrong_seq", "repeat_held", "eos_bad_pairs", "discard_wrong_seq",
-             "early_eos_same_gen", "error_before_eos_same_gen"};
+             "early_eos_same_gen", "error_before_eos_same_gen", "cut_discard"};
     trace = $test$plusargs("trace");
     if (!$value$plusargs("case=%s", only)) begin
       only = "";
