@@ -250,7 +250,8 @@ specification.
        which still rests on the headers.
      - Lane unit tests ``early_eos``, ``early_eos_same_gen``,
        ``error_before_eos_same_gen``, ``seq_above_window``, ``copy_after_window``,
-       ``eos_wrong_seq``, ``repeat_held``, ``eos_bad_pairs`` and ``discard_wrong_seq``; the
+       ``eos_wrong_seq``, ``repeat_held``, ``eos_bad_pairs``, ``discard_wrong_seq`` and
+       ``cut_discard``; the
        credit-link model with chunks sent in any order and wrong sequences (runs
        ``credit_link``, ``credit_link_nomark`` and ``credit_link_noresend``).
    * - D10
