@@ -35,8 +35,10 @@ set repeater_density 0.13
 set repeater_setback 16.0
 set least_region_depth 8.0
 set middle_region_side 40.0
-# Port boxes at the east edge share this part of the span of all egress pins
-set port_box_share 0.8
+# Port boxes at the east edge share this part of the span of all egress pins. At 0.8 the
+# outer ports' boxes stood 20 um beside their pins, and their buses filled the port column's
+# vertical tracks on the way to them (R13's first run, 1 track over after nine rounds).
+set port_box_share 0.9
 
 # A neighbor repeater stands this far west of its lane's pins: the lane port's 300 ps
 # covers that much band wire, and the hop from the west edge, a whole cycle, gets shorter.
