@@ -393,9 +393,8 @@ stream, but chunks that the ``eos`` overtook may still arrive after the entry ha
 The lane therefore marks the number with the stream's generation, and discards a chunk of
 that number and generation without a count while the mark holds. The mark holds until the
 first chunk of a segment that is open on the number with the other generation and has a
-neighbor stream arrives,
-until a segment opens on the number with the same generation, or until a flush. After that
-such a chunk is counted as above. A segment that opens on a marked number has its grant
+neighbor stream arrives, until a segment opens on the number with the same generation, or
+until a flush. After that such a chunk is counted as above. A segment that opens on a marked number has its grant
 sent again every 11 cycles until its first chunk arrives, because the neighbor ignores
 grants of the new generation while it still sends the old stream. An errored segment
 whose neighbor stream never ends holds its entry until a flush.
