@@ -80,6 +80,42 @@ dict for {name cells} $swaps {
 }
 utl::report "eco: [dict size $swaps] cells to SLVT"
 
+# Slew on the scan enable's tree
+# Under case analysis the timer gives the constant scan enable's nets no slew, so no stage
+# repairs them, where the sign-off checks every pin (R13: 327.7 ps at load_slew68272/A, a
+# 156 um net on M6 from a BUFx2, against the library's 320). With the case analysis off,
+# the driver of each pin within eco_slew_margin of the limit at SS takes its SLVT twin.
+set eco_slew_margin 30
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
+set_max_transition [expr {320 - $eco_slew_margin}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -corner slow
+set slew_report [sta::redirect_string_end]
+set drivers [dict create]
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} { continue }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} { continue }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_property $driver instance]] $pin_name
+    }
+}
+set slew_swaps 0
+dict for {name pin_name} $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} { continue }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} { continue }
+    if {![$inst swapMaster $twin]} { error "eco: $name could not take [$twin getName]" }
+    utl::report "eco: $name [$master getName] -> [$twin getName] for the slew at $pin_name"
+    incr slew_swaps
+}
+utl::report "eco: [dict size $drivers] drivers of pins within $eco_slew_margin ps of the slew limit, $slew_swaps to SLVT"
+set_max_transition 320 [current_design]
+set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
+
 # Timing again on the same wires
 extract_parasitics -ext_model_file $rules
 set spef $::env(RESULTS)/5_3_eco.spef
