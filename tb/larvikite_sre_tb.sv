@@ -2171,6 +2171,150 @@ module larvikite_sre_tb;
     check_counters(0, int'(nbr_before) + 1, int'(nbr_before) + 1, int'(loc_before), int'(loc_before));
   endtask
 
+  // Sends a failing segment's neighbor chunks in the given order and holds the rest until the
+  // merge has closed the segment and its entry has had time to go
+  task automatic fail_ahead_of_late(sre_tb_segment seg, int order[$]);
+    foreach (order[i]) begin
+      seg.lead_chunk = order[i];
+      for (int k = 0; k < 3000 && !seg.chunk_sent[order[i]]; k++)
+        cycles(1);
+    end
+    seg.lead_chunk = seg.chunk_start.size();
+    for (int k = 0; k < 3000 && !seg.done; k++)
+      cycles(1);
+    if (!seg.closed_err)
+      env.fail($sformatf("lane %0d number %0d: segment with a bad chunk closed without err", seg.lane, seg.number));
+    cycles(150);
+  endtask
+
+  task automatic send_late(sre_tb_segment seg, int chunk);
+    seg.lead_chunk = chunk;
+    for (int k = 0; k < 3000 && !seg.neighbor_done; k++)
+      cycles(1);
+    seg.lead_chunk = -1;
+  endtask
+
+  task automatic expect_drops(int l, int count, string what);
+    poll_reg(lane_reg(l, LREG_NBR_DROPS), '1, 32'(count), 4, $sformatf("lane %0d NBR_DROPS %s", l, what));
+  endtask
+
+  // A use with the mark's generation after a first-hop use: it may open only once the late
+  // chunk has counted the errored entry's count down
+  task automatic late_same_generation(int l, int number, int order[$], int drops);
+    sre_tb_segment failed;
+    sre_tb_segment hop;
+    sre_tb_segment same;
+    failed = env.new_segment(l, KIND_OVERLAP, 30, 2 * 64 + 40, 40, -1, number);
+    failed.bad_chunk = 0;
+    env.add_segment(failed);
+    hop = env.new_segment(l, KIND_FIRST_HOP, 30, 0, 0, -1, number);
+    env.add_segment(hop);
+    same = env.new_segment(l, KIND_OVERLAP, 30, 60, 40, -1, number);
+    env.add_segment(same);
+    fail_ahead_of_late(failed, order);
+    for (int k = 0; k < 3000 && !hop.done; k++)
+      cycles(1);
+    cycles(100);
+    if (same.out_first_cycle >= 0)
+      env.fail($sformatf("lane %0d number %0d: use with the mark's generation opened before the late chunk", l,
+                         number));
+    expect_drops(l, drops + 1, "after the bad chunk");
+
+    send_late(failed, 1);
+    for (int k = 0; k < 3000 && !same.done; k++)
+      cycles(1);
+    if (!same.done)
+      env.fail($sformatf("lane %0d number %0d: use with the mark's generation never completed after the late chunk",
+                         l, number));
+    expect_drops(l, drops + 1, "after the late chunk");
+  endtask
+
+  // A use with the other generation reopens the number while it is marked. It must be granted
+  // the whole pool, its grant must stop repeating once its first chunk is in, and that chunk
+  // clears the mark, so a stray chunk of the failed stream is dropped and counted.
+  task automatic late_other_generation(int l, int number, int drops);
+    sre_tb_segment failed;
+    sre_tb_segment next;
+    flit_t stray;
+    int repeats;
+    set_credits(l, 16);
+    failed = env.new_segment(l, KIND_OVERLAP, 30, 2 * 64 + 40, 40, -1, number);
+    failed.bad_chunk = 0;
+    env.add_segment(failed);
+    next = env.new_segment(l, KIND_OVERLAP, 30, 3 * 64, 40, -1, number);
+    next.neighbor_cap = 0;
+    env.add_segment(next);
+    fail_ahead_of_late(failed, '{2, 0});
+    send_late(failed, 1);
+    cycles(60);
+    expect_limit(next, 15, "use with the other generation on a marked number, alone on the lane");
+    expect_drops(l, drops + 1, "after the late chunk");
+
+    next.neighbor_cap = 1;
+    for (int k = 0; k < 3000 && next.chunks_taken == 0; k++)
+      cycles(1);
+    cycles(60);
+    repeats = next.repeated_grants;
+    cycles(120);
+    if (next.repeated_grants != repeats)
+      env.fail($sformatf("lane %0d number %0d: grant repeated %0d times after the first chunk arrived", l, number,
+                         next.repeated_grants - repeats));
+
+    stray.data = sre_ref_stream::fill_data(env.rng);
+    stray.side = make_side(1'b1, 4'(number), failed.gen, 12'd1, 1'b0, 1'b0, 1'b1, 1'b0, 3'd4);
+    env.neighbor_extra[l].push_back(stray);
+    for (int k = 0; k < 3000 && (env.neighbor_extra[l].size() > 0 || env.neighbor_extra_flit[l]); k++)
+      cycles(1);
+    cycles(40);
+    expect_drops(l, drops + 2, "after a chunk of the failed stream once the mark had cleared");
+
+    next.neighbor_cap = -1;
+    for (int k = 0; k < 3000 && !next.done; k++)
+      cycles(1);
+    set_credits(l, 4);
+  endtask
+
+  // Late chunks of errored streams on reused numbers (Larvikite-SRE interface specification,
+  // Errors): the eos overtakes a bad chunk, a bad chunk comes before the eos, and the number
+  // goes next to the other generation
+  task automatic late_reuse_lane(int l);
+    sre_tb_segment failed;
+    env.cut_chunks[l] = 1'b0;
+    env.reuse_wait[l] = 1'b0;
+    env.reorder_pct[l] = 0;
+
+    // Number 5 fails with its chunks in order, so its mark expects nothing while number 4's
+    // count runs down next to it
+    failed = env.new_segment(l, KIND_OVERLAP, 30, 2 * 64 + 40, 40, -1, 5);
+    failed.bad_chunk = 0;
+    env.add_segment(failed);
+    for (int k = 0; k < 3000 && !(failed.done && failed.neighbor_done); k++)
+      cycles(1);
+    expect_drops(l, 1, "after a bad chunk 0");
+
+    late_same_generation(l, 4, '{2, 0}, 1);
+    late_other_generation(l, 11, 2);
+    late_same_generation(l, 14, '{0, 2}, 4);
+    env.reuse_wait[l] = 1'b1;
+    env.add_segment(env.new_segment(l, KIND_OVERLAP, 30, 30, 40));
+  endtask
+
+  task automatic test_late_reuse();
+    fork
+      late_reuse_lane(0);
+      late_reuse_lane(1);
+      late_reuse_lane(2);
+      late_reuse_lane(3);
+      late_reuse_lane(4);
+      late_reuse_lane(5);
+      late_reuse_lane(6);
+      late_reuse_lane(7);
+    join
+    drain(20000, "late reuse");
+    for (int l = 0; l < LANES; l++)
+      check_counters(l, 5, 5, 0, 0);
+  endtask
+
   // One short segment of each kind on lane 0, for bring-up
   task automatic test_smoke();
     env.add_segment(env.new_segment(0, KIND_FIRST_HOP, 6, 0));
@@ -2195,6 +2339,7 @@ module larvikite_sre_tb;
       "control": test_control();
       "hop_error": test_hop_error();
       "late_chunk": test_late_chunk();
+      "late_reuse": test_late_reuse();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask

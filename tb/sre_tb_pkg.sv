@@ -72,6 +72,7 @@ package sre_tb_pkg;
     int chunks_taken = 0;
     int chunks_started = 0;
     int limit_seen = -1;
+    int repeated_grants = 0;
     longint eos_cycle = -1;
     longint neighbor_done_cycle = -1;
     bit neighbor_done = 1'b0;
@@ -670,6 +671,8 @@ package sre_tb_pkg;
                          cycle - seg.eos_cycle));
         if (seq > seg.limit_seen)
           seg.limit_seen = seq;
+        else
+          seg.repeated_grants++;
         // An errored segment grants one chunk further per chunk that it drops or discards, so
         // the bound of a healthy one holds for it too
         if (seq + 1 > seg.chunks_taken + credit_bound(l))
