@@ -251,9 +251,10 @@ specification.
      - Lane unit tests ``early_eos``, ``early_eos_same_gen``,
        ``error_before_eos_same_gen``, ``seq_above_window``, ``copy_after_window``,
        ``eos_wrong_seq``, ``repeat_held``, ``eos_bad_pairs``, ``discard_wrong_seq`` and
-       ``cut_discard``; the
-       credit-link model with chunks sent in any order and wrong sequences (runs
-       ``credit_link``, ``credit_link_nomark`` and ``credit_link_noresend``).
+       ``cut_discard``; ``late_reuse`` (every lane, errored streams whose late chunks arrive
+       after the entry has gone, with reuse in both generations); the credit-link model with
+       chunks sent in any order and wrong sequences (runs ``credit_link``,
+       ``credit_link_nomark`` and ``credit_link_noresend``).
    * - D10
      - The shift constraints timed chain 23's scan pins on ``clk``, so with the false hold
        paths between the clocks their hold checks in shift were empty.
