@@ -62,8 +62,7 @@
       "+test=regport_bist +seed=2",
       "+test=crossbar +seed=13",
       "+test=crossbar +seed=29",
-      "+test=control +seed=1",
-      "+test=late_reuse +seed=3"
+      "+test=control +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1751,6 +1751,10 @@ module larvikite_sre_tb;
     drain(20000, "chunk cut by the next header");
     for (int l = 0; l < LANES; l++)
       check_counters(l, 1 + (l == 0), 1 + (l == 0), 0, 0);
+
+    // The run list has room for no more runs, so the late chunks on reused numbers follow here
+    step("late chunks on reused numbers");
+    test_late_reuse();
   endtask
 
   // The cut chunk is dropped and the header's chunk discarded, both in one cycle, so the segment
@@ -2277,8 +2281,10 @@ module larvikite_sre_tb;
   // Late chunks of errored streams on reused numbers (Larvikite-SRE interface specification,
   // Errors): the eos overtakes a bad chunk, a bad chunk comes before the eos, and the number
   // goes next to the other generation
-  task automatic late_reuse_lane(int l);
+  task automatic late_reuse_lane(int l, int drops);
     sre_tb_segment failed;
+    set_credits(l, 4);
+    env.grant_mode[env.port_of_lane[l]] = GRANT_HIGH;
     env.cut_chunks[l] = 1'b0;
     env.reuse_wait[l] = 1'b0;
     env.reorder_pct[l] = 0;
@@ -2290,29 +2296,37 @@ module larvikite_sre_tb;
     env.add_segment(failed);
     for (int k = 0; k < 3000 && !(failed.done && failed.neighbor_done); k++)
       cycles(1);
-    expect_drops(l, 1, "after a bad chunk 0");
+    expect_drops(l, drops + 1, "after a bad chunk 0");
 
-    late_same_generation(l, 4, '{2, 0}, 1);
-    late_other_generation(l, 11, 2);
-    late_same_generation(l, 14, '{0, 2}, 4);
+    late_same_generation(l, 4, '{2, 0}, drops + 1);
+    late_other_generation(l, 11, drops + 2);
+    late_same_generation(l, 14, '{0, 2}, drops + 4);
     env.reuse_wait[l] = 1'b1;
     env.add_segment(env.new_segment(l, KIND_OVERLAP, 30, 30, 40));
   endtask
 
+  // Drop counts are taken relative to what earlier steps of the run left on each lane
   task automatic test_late_reuse();
+    logic [31:0] nbr_before[LANES];
+    logic [31:0] loc_before[LANES];
+    for (int l = 0; l < LANES; l++) begin
+      reg_read(lane_reg(l, LREG_NBR_DROPS), nbr_before[l]);
+      reg_read(lane_reg(l, LREG_LOC_DROPS), loc_before[l]);
+    end
+
     fork
-      late_reuse_lane(0);
-      late_reuse_lane(1);
-      late_reuse_lane(2);
-      late_reuse_lane(3);
-      late_reuse_lane(4);
-      late_reuse_lane(5);
-      late_reuse_lane(6);
-      late_reuse_lane(7);
+      late_reuse_lane(0, int'(nbr_before[0]));
+      late_reuse_lane(1, int'(nbr_before[1]));
+      late_reuse_lane(2, int'(nbr_before[2]));
+      late_reuse_lane(3, int'(nbr_before[3]));
+      late_reuse_lane(4, int'(nbr_before[4]));
+      late_reuse_lane(5, int'(nbr_before[5]));
+      late_reuse_lane(6, int'(nbr_before[6]));
+      late_reuse_lane(7, int'(nbr_before[7]));
     join
     drain(20000, "late reuse");
     for (int l = 0; l < LANES; l++)
-      check_counters(l, 5, 5, 0, 0);
+      check_counters(l, int'(nbr_before[l]) + 5, int'(nbr_before[l]) + 5, int'(loc_before[l]), int'(loc_before[l]));
   endtask
 
   // One short segment of each kind on lane 0, for bring-up
