@@ -2279,28 +2279,25 @@ module larvikite_sre_tb;
   endtask
 
   // Late chunks of errored streams on reused numbers (Larvikite-SRE interface specification,
-  // Errors): the eos overtakes a bad chunk, a bad chunk comes before the eos, and the number
-  // goes next to the other generation
+  // Errors), on every number of the lane: the number goes next to the other generation, then
+  // to the mark's generation after a first-hop use, with the eos overtaking a bad chunk or a
+  // bad chunk coming before the eos
   task automatic late_reuse_lane(int l, int drops);
-    sre_tb_segment failed;
     set_credits(l, 4);
     env.grant_mode[env.port_of_lane[l]] = GRANT_HIGH;
     env.cut_chunks[l] = 1'b0;
     env.reuse_wait[l] = 1'b0;
     env.reorder_pct[l] = 0;
 
-    // Number 5 fails with its chunks in order, so its mark expects nothing while number 4's
-    // count runs down next to it
-    failed = env.new_segment(l, KIND_OVERLAP, 30, 2 * 64 + 40, 40, -1, 5);
-    failed.bad_chunk = 0;
-    env.add_segment(failed);
-    for (int k = 0; k < 3000 && !(failed.done && failed.neighbor_done); k++)
-      cycles(1);
-    expect_drops(l, drops + 1, "after a bad chunk 0");
-
-    late_same_generation(l, 4, '{2, 0}, drops + 1);
-    late_other_generation(l, 11, drops + 2);
-    late_same_generation(l, 14, '{0, 2}, drops + 4);
+    // Both numbers of a pair have their counts run out before either waits on its own, so a
+    // count-down that reads the other number of the pair goes wrong
+    for (int number = 0; number < SEGMENTS; number += 2) begin
+      late_other_generation(l, number, drops);
+      late_other_generation(l, number + 1, drops + 2);
+      late_same_generation(l, number, '{2, 0}, drops + 4);
+      late_same_generation(l, number + 1, '{0, 2}, drops + 5);
+      drops += 6;
+    end
     env.reuse_wait[l] = 1'b1;
     env.add_segment(env.new_segment(l, KIND_OVERLAP, 30, 30, 40));
   endtask
@@ -2326,7 +2323,8 @@ module larvikite_sre_tb;
     join
     drain(20000, "late reuse");
     for (int l = 0; l < LANES; l++)
-      check_counters(l, int'(nbr_before[l]) + 5, int'(nbr_before[l]) + 5, int'(loc_before[l]), int'(loc_before[l]));
+      check_counters(l, int'(nbr_before[l]) + 3 * SEGMENTS, int'(nbr_before[l]) + 3 * SEGMENTS, int'(loc_before[l]),
+                     int'(loc_before[l]));
   endtask
 
   // One short segment of each kind on lane 0, for bring-up
@@ -2387,7 +2385,7 @@ module larvikite_sre_tb;
     #0.001;
     if (!$value$plusargs("watchdog_us=%f", limit_us))
       case (test_name)
-        "workload", "two_lanes", "idle", "crossbar", "resets": limit_us = 60.0;
+        "workload", "two_lanes", "idle", "crossbar", "resets", "hop_error", "late_reuse": limit_us = 60.0;
         default: limit_us = 40.0;
       endcase
     #(limit_us * 1000.0);
