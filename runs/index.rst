@@ -176,6 +176,16 @@ sre_lane
      - 0
      - 37,923 placed (30,474 synthesis); 234.576 x 117.72 um
      - ``signoff run --record`` on the build of 4e089ad: SIGNOFF PASS, setup +41.5 ps, hold +11.3 ps ("Lane repairs and the rebuild of both levels (L14/R7, L15/R8, R11)")
+   * - L16
+     - errored entries go at the stream's ``eos`` with a mark on the number (commit 7407552)
+     - sign-off
+     - +28.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 39,875 placed (30,795 synthesis); 234.576 x 117.72 um
+     - ``make signoff SIGNOFF_FLAGS=--record`` on d3b9709: SIGNOFF PASS, setup +40.6 ps, hold +11.4 ps ("Errored entries and the sequences in failed chunks' headers (L16, R13)")
 
 larvikite_sre
 =============
@@ -506,3 +516,23 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 117,131; 55,315 synthesis
      - ``make signoff SIGNOFF_FLAGS=--record`` on fb26b42: SIGNOFF PASS at both levels, own checks and hand-off check pass ("The top's whole sign-off on R11 and the lane view's check arcs (R12)")
+   * - R13, first run
+     - rebuilt on L16 (commit 7407552)
+     - global route, stopped
+     - -74.9
+     - -0.18
+     - -5.9 (SS), -0.2 (FF)
+     - 1
+     - -
+     - 110,276; 55,985 synthesis
+     - nine rounds at the port column went 4, 3, 2, 1, 1, 1, 11, 30, 1 tracks; port 0's box stood 20 um north of its pins ("Errored entries and the sequences in failed chunks' headers (L16, R13)")
+   * - R13
+     - port boxes over 90% of the egress pins' span (commit 4d77f64)
+     - sign-off
+     - +11.4 (sign-off); +12.5 (flow)
+     - 0
+     - +7.7 (FF, sign-off); +10.7 (FF, flow)
+     - 0
+     - 0
+     - 118,084; 55,985 synthesis
+     - ``make signoff SIGNOFF_FLAGS=--record`` on d3b9709, with the ECO stage's slew swaps (f0e365c): slack, electrical, power and grid pass, mutant check 83.3% (fails); ``--only bench,mutants`` on 1030acd passes ("Errored entries and the sequences in failed chunks' headers (L16, R13)")
