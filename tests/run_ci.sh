@@ -57,7 +57,8 @@ wait $top $lane $flow $unit
 
 for name in top lane flow unit; do
     cat "$logs/step_$name.txt"
-    grep -q '^PASS' "$logs/step_$name.txt" && passed=$((passed + 1)) || {
+    # The first line is the step's verdict; a failed step's log tail may hold PASS lines too
+    head -1 "$logs/step_$name.txt" | grep -q '^PASS' && passed=$((passed + 1)) || {
         failed=$((failed + 1))
         failed_steps="$failed_steps $name"
     }
