@@ -249,3 +249,23 @@ and ``late_reuse`` used four numbers. It now runs every number of every lane in 
 1030acd). On the sign-off's own mutated netlist, rebuilt with that bench, ``hop_error``
 catches survivors 29, 32 and 92 and still passes 28 (an entry's count not cleared at its
 open). ``hop_error`` then takes 6.2 s of wall time and 39 us simulated.
+
+After the mutant check, the top's run on d3b9709 passed its slack (setup +11.4 ps at SS, hold
++7.7 ps at FF), electrical (the slew swaps held), power, grid and DRC (961 of 4,802 windows)
+checks. Its SDC audit, IR, LVS and routing checks had not ended when this record was
+written.
+
+``signoff run signoff/larvikite_sre.toml --only bench,mutants --out build/signoff/s13_top_mut``
+on 1030acd, 6 jobs, with the same layout::
+
+    PASS  bench        16 of 16 items passed, 144 s
+    PASS  mutants      2 of 2 items passed, 1282 s
+
+Survivors 4, 20 and 28 of the whole draw and 103, 104 and 108 of the control draw (27 of 30
+and 17 of 20 caught).
+
+CI on a clean clone of 82aa159 printed ``4 passed, 0 failed`` and exited 0 although its top
+step had failed: the signoff/pending row for the top's mutants, written after the run on
+d3b9709, was rejected because nothing failed under it any more. The CI summary took a PASS
+line from the failed step's log tail for the step's verdict. It now reads the first line of
+each step's report (commit 684a46b), and the row is gone (commit 72e98a9).
