@@ -27,7 +27,10 @@ set east_pin_inset 16.0
 
 # Placement regions of the pipeline stages
 set stage_density 0.35
-set east_density 0.30
+# The egress region holds the crossbar's gates, and on the lane of L17 they packed against
+# the port column's west face at 0.30, where one gcell edge stayed one vertical track over
+# after nine rounds (R14's first run).
+set east_density 0.27
 # The local strips get room for the hold cells of their inputs, which crowded their ends.
 # The egress repeater strips stand where the next lane's result wires come down.
 set local_density 0.22
