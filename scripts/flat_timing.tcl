@@ -1,5 +1,6 @@
 # Timing of one corner: the top flat with every lane's routed netlist and parasitics (flat),
-# the top on the lane's timing view (views), or the lane alone (lane)
+# the top on the lane's timing view (views), or the lane alone (lane). The flat view runs in
+# OpenSTA, which reads no LEF; the others run in the router's timer.
 set view $::env(TIMING_VIEW)
 set corner $::env(TIMING_CORNER)
 set out $::env(TIMING_OUT)
@@ -14,8 +15,10 @@ set cell_libs [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
 # Technology and the corner's libraries
 set lefs $::env(LEF_FILES)
 if {$view eq "views"} { lappend lefs $::env(LANE_LEF) }
-foreach lef $lefs {
-    read_lef $lef
+if {$view ne "flat"} {
+    foreach lef $lefs {
+        read_lef $lef
+    }
 }
 foreach lib [concat $::env($cell_libs) $::env(MACRO_SLOW_LIBS)] {
     read_liberty $lib
@@ -29,7 +32,7 @@ switch $view {
     flat {
         read_verilog $::env(LANE_NETLIST)
         read_verilog $::env(TOP_NETLIST)
-        link_design -hier larvikite_sre
+        link_design larvikite_sre
     }
     views {
         read_verilog $::env(TOP_NETLIST)
@@ -51,20 +54,9 @@ if {$view eq "lane"} {
 } else {
     read_spef $::env(TOP_SPEF)
 
-    # Lane instances: modules of the hierarchy when flat (each copy of the module takes its
-    # instance's name), leaf cells on the view
-    set block [ord::get_db_block]
-    if {$view eq "flat"} {
-        foreach module_inst [$block getModInsts] {
-            set module [[$module_inst getMaster] getName]
-            if {$module eq "sre_lane" || $module eq "sre_lane_[$module_inst getName]"} {
-                lappend lanes [$module_inst getHierarchicalName]
-            }
-        }
-    } else {
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq "sre_lane"} { lappend lanes [$inst getName] }
-        }
+    # Lane instances: modules of the hierarchy when flat, leaf cells on the view
+    foreach cell [get_cells -filter "ref_name == sre_lane" *] {
+        lappend lanes [get_full_name $cell]
     }
     set lanes [lsort -dictionary $lanes]
     if {[llength $lanes] != 8} { error "flat_timing: [llength $lanes] lane instances in $::env(TOP_NETLIST), 8 expected" }
@@ -89,9 +81,9 @@ proc tied {pin} {
     }
     return 0
 }
-utl::teeStringBegin
+sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
-set annotation [utl::teeStringEnd]
+set annotation [sta::redirect_string_end]
 set missing {}
 foreach line [split $annotation "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> pin_name]} continue
