@@ -617,10 +617,13 @@ Power
 =====
 
 Lane signals route on M1 to M6, and the lane grid ends on M6 straps, which are its supply
-pins. The top routes signals up to M7 and carries the grid on M7 straps down to the lane
-pins, with M8 and M9 as the main mesh. Bumps cover the whole die: each rail's bumps on a
-50 um pitch, the other rail's offset by 25 um in both directions, with the feed points on
-the M9 straps under each bump.
+pins. In the lane the M1 and M2 rails meet M5 strap pairs every 2.7 um. A row that ends at
+an SRAM keep-out or at the die edge is fed from one side only, so each row end more than
+0.6 um from the regular pairs gets a pair of its own just inside it. The top routes
+signals up to M7 and carries the grid on M7 straps down to the lane pins, with M8 and M9
+as the main mesh. Bumps cover the whole die: each rail's bumps on a 50 um pitch, the other
+rail's offset by 25 um in both directions, with the feed points on the M9 straps under
+each bump.
 
 The static drop limit is 3% per rail at 1.25 times full-load power, where full load is
 the full-load workload's cell power with every SRAM at 2.0 mW. Drop scales with current,
