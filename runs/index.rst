@@ -186,6 +186,16 @@ sre_lane
      - 0
      - 39,875 placed (30,795 synthesis); 234.576 x 117.72 um
      - ``make signoff SIGNOFF_FLAGS=--record`` on d3b9709: SIGNOFF PASS, setup +40.6 ps, hold +11.4 ps ("Errored entries and the sequences in failed chunks' headers (L16, R13)")
+   * - L17
+     - as L16; an M5 strap pair inside each row end (commit 01b9b77)
+     - sign-off
+     - +25.6
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 40,445 placed (30,789 synthesis); 234.576 x 117.72 um
+     - ``make signoff SIGNOFF_FLAGS=--record`` on 719a75f: SIGNOFF PASS, setup +34.9 ps, hold +11.7 ps, IR drop 0.177% ("Flat timing and the lane's row ends (L17, R14)")
 
 larvikite_sre
 =============

@@ -37,15 +37,15 @@ sre_lane,bench_stop_after_reset_cycles,95
 sre_lane,bench_tail_gap_max_cycles,3
 sre_lane,bench_window_end_ns,12467.8
 sre_lane,bench_window_start_ns,1799.78
-sre_lane,cell_area_um2,6315.01
+sre_lane,cell_area_um2,6360.69
 sre_lane,core_area_um2,27487.6
 sre_lane,die_area_um2,27614.3
 sre_lane,excepted_endpoints,0
 sre_lane,exceptions,4
-sre_lane,hold_slack_ns,0.011407
+sre_lane,hold_slack_ns,0.011738
 sre_lane,period_ns,0.889
-sre_lane,power_mw,44.4506
-sre_lane,setup_slack_ns,0.040614
+sre_lane,power_mw,44.1995
+sre_lane,setup_slack_ns,0.034888
 sre_lane,synth_cells,30789
 sre_lane,timed_endpoints,37122
-sre_lane,wire_length_um,417401
+sre_lane,wire_length_um,414081
