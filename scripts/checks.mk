@@ -342,9 +342,10 @@ TIMING_RUNS := $(foreach view,flat views lane,$(view).slow $(view).fast)
 TIMING_PARASITICS ?= signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
 timing_spef = $(if $(filter flow,$(TIMING_PARASITICS)),$(if $(filter lane,$(1)),$(LANE_SPEF),$(TOP_SPEF)),$(SIGNOFF_OUT)/$(if $(filter lane,$(1)),sre_lane,larvikite_sre)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef)
-# The flat view runs in OpenSTA. The router's timer, linked with the hierarchy, gave some
-# lane copies slower arcs than the same cells in other copies (run record "Flat timing and
-# the lane's row ends (L17, R14)").
+# Every view runs in OpenSTA. The router's timer, linked with the hierarchy, gave some lane
+# copies slower arcs than the same cells in other copies, and read the lane alone 4.9 ps
+# short of the sign-off on the same path (run record "Flat timing and the lane's row ends
+# (L17, R14)").
 STA_THREADS := 8
 sta_try = sta -no_init -no_splash -threads $(STA_THREADS) -exit $(1) > $(2) 2>&1
 timing_run = env TIMING_VIEW=$(1) TIMING_CORNER=$(2) TIMING_OUT=$(3) TIMING_CASE=$(4) \
@@ -352,7 +353,7 @@ timing_run = env TIMING_VIEW=$(1) TIMING_CORNER=$(2) TIMING_OUT=$(3) TIMING_CASE
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(call timing_spef,top,$(2)) \
 	LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(call timing_spef,lane,$(2)) \
 	LANE_VIEW_LIB=$(LANE_VIEWS)/sre_lane_$(2).lib \
-	$(if $(filter flat,$(1)),$(call sta_try,scripts/flat_timing.tcl,$(3)/$(1).$(2).log),$(call pnr_try,scripts/flat_timing.tcl,$(3)/$(1).$(2).log))
+	$(call sta_try,scripts/flat_timing.tcl,$(3)/$(1).$(2).log)
 
 $(TIMING)/%.json: scripts/flat_timing.tcl FORCE
 	@mkdir -p $(@D)

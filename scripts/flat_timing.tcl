@@ -1,6 +1,5 @@
 # Timing of one corner: the top flat with every lane's routed netlist and parasitics (flat),
-# the top on the lane's timing view (views), or the lane alone (lane). The flat view runs in
-# OpenSTA, which reads no LEF; the others run in the router's timer.
+# the top on the lane's timing view (views), or the lane alone (lane), in OpenSTA
 set view $::env(TIMING_VIEW)
 set corner $::env(TIMING_CORNER)
 set out $::env(TIMING_OUT)
@@ -12,14 +11,7 @@ set delay [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $delay]
 set cell_libs [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
 
-# Technology and the corner's libraries
-set lefs $::env(LEF_FILES)
-if {$view eq "views"} { lappend lefs $::env(LANE_LEF) }
-if {$view ne "flat"} {
-    foreach lef $lefs {
-        read_lef $lef
-    }
-}
+# The corner's libraries
 foreach lib [concat $::env($cell_libs) $::env(MACRO_SLOW_LIBS)] {
     read_liberty $lib
 }
