@@ -37,10 +37,13 @@ R13 and L16:
      - +11.4 ps
 
 OpenSTA's figures are those of the sign-off at both levels (setup +40.6 ps in the lane on
-d3b9709, +11.4 ps at the top). The flat view now runs in OpenSTA (commit 39f165f); the
-lane alone and the top on the lane's views stay in the router's timer, which has no
-hierarchy to link there. A flat run takes about 16 minutes and 11 GB a corner, so the two
-corners run one after the other.
+d3b9709, +11.4 ps at the top). The flat view moved to OpenSTA first (commit 39f165f). On
+L17 the router's timer then read the lane alone at +30.0 ps on the path where OpenSTA and
+the lane's sign-off read +34.9 ps, so the lane alone and the top on the lane's views run in
+OpenSTA too (commit ca12b06). A flat run takes about 16 minutes and 11 GB a corner, so the
+two corners run one after the other. With the lane's clock held 150 ps late by the bad
+case, the flat check on R14 and L17 read -40.0 ps of setup across lane 5's edge and
+-100.8 ps of hold at a scan input into lane 5, and failed as it must.
 
 The lane's row ends
 -------------------
