@@ -133,7 +133,7 @@ must therefore balance the sinks that launch and capture the engine's port data 
 arrival, as it would for any hard macro with its insertion delay in its timing views. The
 hand-off SDC files state the arrival as numbers at each corner.
 
-.. list-table:: Mean clock arrival at the top's registers (R12 on the build of fb26b42, flow's parasitics)
+.. list-table:: Mean clock arrival at the top's registers (R14 on the build of 719a75f, flow's parasitics)
    :header-rows: 1
 
    * - corner
@@ -141,17 +141,17 @@ hand-off SDC files state the arrival as numbers at each corner.
      - ``clk``, port registers (farthest from the mean)
      - ``reg_clk``
    * - slow (SS, 0.63 V, 100 C)
-     - 614.9 ps (594.5 to 632.0)
-     - 616.6 ps (17.1 ps)
-     - 194.1 ps
+     - 643.9 ps (626.2 to 660.3)
+     - 646.4 ps (16.4 ps)
+     - 167.9 ps
    * - typical
-     - 465.5 ps
-     - 466.0 ps (15.4 ps)
-     - 143.7 ps
+     - 489.4 ps
+     - 491.4 ps (13.1 ps)
+     - 124.8 ps
    * - fast
-     - 382.2 ps
-     - 381.9 ps (15.4 ps)
-     - 116.0 ps
+     - 402.9 ps
+     - 404.3 ps (14.8 ps)
+     - 101.7 ps
 
 Port registers lie within 30 ps of the mean arrival at every corner. The power and clock
 document (Power, IR drop and clocks) gives the full tables, lanes included.
@@ -175,19 +175,19 @@ The engine's grid is fed from bumps over the whole block on M9: each rail's bump
 50 um pitch, the other rail's offset by 25 um in both directions, with 16 um pads. The
 top's abstract cuts its VDD and VSS pins to the M9 straps under the pads.
 
-.. list-table:: Supply figures (R12 and L15 on the build of fb26b42, at TT from the bench's full-load activity)
+.. list-table:: Supply figures (R14 and L17 on the build of 719a75f, at TT from the bench's full-load activity)
    :header-rows: 1
 
    * - figure
      - value
    * - standard-cell power at full load
-     - 182.5 mW (lanes 128.1, top 54.3)
+     - 191.2 mW (lanes 135.1, top 56.1)
    * - SRAM power at full load
      - 152.6 mW by the SRAM's typical-only model (estimate); 96 mW at the plan's 2.0 mW each
    * - current per rail at full load, SRAMs at 2.0 mW
-     - about 398 mA (278 mW at 0.7 V)
+     - about 410 mA (287 mW at 0.7 V)
    * - static drop at 1.25 times full load, SRAMs at 2.5 mW
-     - VDD 1.317%, VSS 1.493% of 0.7 V (lane plus top)
+     - VDD 1.166%, VSS 1.370% of 0.7 V (lane plus top)
 
 The drop limit is 3% per rail at 1.25 times full-load power, counted from the bump. The
 engine's share is split as 2.5% for the top and 0.5% for a lane at that load (2.0% and 0.4%
@@ -200,7 +200,7 @@ Test
 Scan shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. There are 24 chains,
 all clocked by ``clk`` except chain 23.
 
-.. list-table:: Scan chains (R12 and L15 netlists, traced by ``scripts/scan_chains.py``)
+.. list-table:: Scan chains (R14 and L17 netlists, traced by ``scripts/scan_chains.py``)
    :header-rows: 1
 
    * - chains
@@ -209,9 +209,9 @@ all clocked by ``clk`` except chain 23.
      - flops each
    * - 0 to 15
      - ``scan_in[2l]`` and ``scan_in[2l+1]`` run through two of lane ``l``'s four chains
-       of 1,881 to 1,884 flops; the odd chains invert
+       of 1,917 to 1,920 flops; the odd chains invert
      - ``clk``
-     - 3,765 to 3,768
+     - 3,837 to 3,840
    * - 16 to 22
      - the top's ``clk`` flops
      - ``clk``
@@ -221,7 +221,7 @@ all clocked by ``clk`` except chain 23.
      - ``reg_clk``
      - 84
 
-In all, 83,228 scan flops. A full load or unload therefore takes 3,768 shift cycles, 37.7 us
+In all, 84,380 scan flops. A full load or unload therefore takes 3,840 shift cycles, 38.4 us
 at 100 MHz.
 
 Each lane's six SRAMs have a March C- BIST, run through the lane's registers at
