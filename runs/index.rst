@@ -546,3 +546,23 @@ clock tree), so its figures are estimates until the lane views come from a route
      - 0
      - 118,084; 55,985 synthesis
      - ``make signoff SIGNOFF_FLAGS=--record`` on d3b9709, with the ECO stage's slew swaps (f0e365c): slack, electrical, power and grid pass, mutant check 83.3% (fails); ``--only bench,mutants`` on 1030acd passes ("Errored entries and the sequences in failed chunks' headers (L16, R13)")
+   * - R14, first run
+     - rebuilt on L17 (commit 01b9b77)
+     - global route, stopped
+     - -25.9
+     - -0.18
+     - +25.4 (SS), +6.6 (FF)
+     - 1
+     - -
+     - 55,851 synthesis
+     - one track over in each of nine rounds at the crossbar's gates by the port column's west face ("Flat timing and the lane's row ends (L17, R14)")
+   * - R14
+     - egress region density 0.27 (commit 89d6ead)
+     - sign-off
+     - +10.3 (sign-off); +12.7 (flow); +10.3 (flat)
+     - 0
+     - +11.6 (FF, sign-off); +11.5 (FF, flow); +9.4 (flat)
+     - 0
+     - 0
+     - 118,541; 55,851 synthesis
+     - ``make signoff SIGNOFF_FLAGS=--record`` on 719a75f: SIGNOFF PASS at both levels, own checks pass ("Flat timing and the lane's row ends (L17, R14)")

@@ -106,3 +106,58 @@ stayed one track over at (958.2, 248.5 um), so the margin is small either way. R
 L17 ended at +25.6 ps of setup at SS and +12.1 ps of hold at FF in the flow, with 40,445
 placed cells (39,875 on L16) and no routing violation. R14 ended at 118,541 placed cells
 and no routing violation.
+
+Both levels' sign-off on 719a75f
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on 719a75f from 22:13 UTC, 12 jobs. The lane's run
+passed in 1,362 s::
+
+    PASS  mutants      2 of 2 items passed, 1159 s
+    PASS  ir           2 of 2 items passed, 1362 s
+    SIGNOFF PASS sre_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +34.9 ps (SS), hold +11.7 ps (FF), IR drop 0.177% (0.296% on L16), 44.20 mW, 26 of 30
+and 17 of 20 mutants caught. Survivor 95 of L16 is caught now; 5, 18, 26, 31, 96, 104 and
+109 survive.
+
+The top's run passed in 17,013 s; its SDC audits took most of it::
+
+    PASS  mutants      2 of 2 items passed, 1687 s
+    PASS  slack        42 of 42 items passed, 2858 s
+    PASS  drc          3 of 3 items passed, 4968 s
+    PASS  sdc          21 of 21 items passed, 16367 s
+    PASS  lvs          7 of 7 items passed, 17013 s
+    SIGNOFF PASS larvikite_sre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +10.3 ps (SS), hold +11.6 ps (FF), IR drop 0.97% VDD and 1.33% VSS, 404.79 mW, 27 of
+30 and 17 of 20 mutants caught (survivors 4, 20, 28, 103, 104 and 108, as on 1030acd).
+
+The own checks (``make -j2 check-own`` beside the top's run) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - L16 and R13 (d3b9709)
+     - L17 and R14 (719a75f)
+   * - flat setup at SS
+     - -4.6 ps (router's timer)
+     - +10.3 ps (OpenSTA)
+   * - flat hold at FF
+     - +5.2 ps
+     - +9.4 ps
+   * - lane's IR map at 1.25 times full load, VDD / VSS
+     - 0.449% / 0.550%
+     - 0.301% / 0.313%
+   * - both levels' IR map, VDD / VSS
+     - 1.340% / 1.557%
+     - 1.166% / 1.370%
+   * - idle / two lanes, of full load
+     - 8.18% / 31.72%
+     - 9.12% / 32.45%
+
+In that run the lane alone and the top on the lane's views still ran in the router's
+timer; they were run again in OpenSTA on the same build after commit ca12b06 (lane alone
++34.9 ps of setup and +11.7 ps of hold, the top on the views +10.9 ps and +11.6 ps). Flat timing inside the lanes then equals the
+lane alone to the picosecond at both corners.

@@ -11,20 +11,20 @@ larvikite_sre,bench_stop_after_reset_cycles,95
 larvikite_sre,bench_tail_gap_max_cycles,3
 larvikite_sre,bench_window_end_ns,12467.8
 larvikite_sre,bench_window_start_ns,1799.78
-larvikite_sre,cell_area_um2,17472.7
+larvikite_sre,cell_area_um2,17667
 larvikite_sre,core_area_um2,227277
 larvikite_sre,die_area_um2,478586
 larvikite_sre,excepted_endpoints,464
 larvikite_sre,exceptions,26
-larvikite_sre,hold_slack_ns,0.011114
-larvikite_sre,max_delays_ns,65.7786
+larvikite_sre,hold_slack_ns,0.011648
+larvikite_sre,max_delays_ns,65.8389
 larvikite_sre,merge_rate_share,0.999
 larvikite_sre,period_ns,0.889
-larvikite_sre,power_mw,396.768
-larvikite_sre,setup_slack_ns,0.013595
-larvikite_sre,synth_cells,55307
+larvikite_sre,power_mw,404.788
+larvikite_sre,setup_slack_ns,0.010336
+larvikite_sre,synth_cells,55843
 larvikite_sre,timed_endpoints,113324
-larvikite_sre,wire_length_um,3.80417e+06
+larvikite_sre,wire_length_um,3.79887e+06
 sre_lane,bench_idle_status_reads_with_lane_running,0
 sre_lane,bench_lane0_egress_flits_per_cycle,0.4263
 sre_lane,bench_lane0_unmatched_egress_flits_per_cycle,0.5009
