@@ -118,8 +118,8 @@ passed in 1,362 s::
     SIGNOFF PASS sre_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup +34.9 ps (SS), hold +11.7 ps (FF), IR drop 0.177% (0.296% on L16), 44.20 mW, 26 of 30
-and 17 of 20 mutants caught. Survivor 95 of L16 is caught now; 5, 18, 26, 31, 96, 104 and
-109 survive.
+and 17 of 20 mutants caught. Mutant 95, a survivor on L16, is caught in this run; 5, 18,
+26, 31, 96, 104 and 109 survive.
 
 The top's run passed in 17,013 s; its SDC audits took most of it::
 
@@ -161,3 +161,6 @@ In that run the lane alone and the top on the lane's views still ran in the rout
 timer; they were run again in OpenSTA on the same build after commit ca12b06 (lane alone
 +34.9 ps of setup and +11.7 ps of hold, the top on the views +10.9 ps and +11.6 ps). Flat timing inside the lanes then equals the
 lane alone to the picosecond at both corners.
+
+After the top's run, ``make check-handoff`` passed at both levels, every hand-off SDC
+figure within 2 ps of the sign-off's, and ``make signoff`` exited 0 at 03:40 UTC.
